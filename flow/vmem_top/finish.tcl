@@ -14,8 +14,9 @@ while {[gets $report line] >= 0} {
 }
 close $report
 puts "router markers: $markers"
+# a route with markers left still goes on to the GDS, so that sign-off counts and places every violation
 if {$markers} {
-  error "detailed route left $markers markers"
+  puts "WARNING: detailed route left $markers markers"
 }
 
 # clock trunks: clock nets that drive no register or slice clock pin

@@ -136,8 +136,11 @@ if {[dict size $chains]} {
 # fiftieth, so ten are allowed; any overflow left after them stops the run ahead of detailed routing
 set_routing_layers -signal M2-M7 -clock M6-M7
 # with no adjustment the global route used every M2 track in some 8,000 gcells of the band while M5 to M7 stayed
-# below 13% in use, and detailed routing began with 68,084 violations, so M2 keeps a fifth of its tracks for pin access
-set_global_routing_layer_adjustment M2 0.2
+# below 13% in use, and detailed routing began with 68,084 violations (M2 27,260, M3 9,002, M4 6,138, M5 to M7 3,000)
+# and still had about 24,000 after two hours, so M2 to M5 keep the platform's quarter of their tracks for pin access
+# and vias; M6 and M7, where the clock nets and the tree roots' double spacing go, keep a tenth
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.1
 file mkdir $build/route
 pin_access
 global_route -congestion_iterations 10 -resistance_aware -congestion_report_file $build/route/congestion.rpt -verbose
