@@ -33,10 +33,44 @@ proc read_parasitics {} {
 
 # the SDC's port budgets count from the registers' mean clock arrival, which needs the parasitics,
 # and its set_load is timed right only with a SPEF read after it
+# sign-off reads each slice as a macro and leaves its registers out of the top's mean clock arrival, while here they
+# are leaf registers, so the copy of the constraints that this session reads drops every register inside a slice from
+# that mean right after it sources the arrival procedures; without that, the port budgets counted from a slice
+# register at 599 ps instead of the top's mean of about 385 ps and every port path read some 200 ps short
 if {$::env(FLAT_CLOCKS) eq "propagated"} { set ::clock_tree_built 1 }
+proc top_registers_only {} {
+  if {[info commands ::clock_arrival::all_latencies] ne ""} { rename ::clock_arrival::all_latencies {} }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {![string match {u_slice_[0-7]/*} [sta::get_full_name $pin]]} { dict set found $clock $pin $corners }
+      }
+    }
+    return $found
+  }
+}
+set sdc_source [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project_root/flow/vmem_top/func.sdc"}]
+set stream [open $sdc_source]
+set sdc_text [read $stream]
+close $stream
+set hooks [regsub -all -line {^source /opt/signoff/sdc\.tcl$} $sdc_text "&\ntop_registers_only" sdc_text]
+if {$hooks != 1} {
+  puts "FAIL flat: $sdc_source sources the arrival procedures $hooks times, expected once"
+  exit 1
+}
+# the copy lies elsewhere, so the constraints' own folder is written in where they name it
+set sdc_folder [file dirname [file normalize $sdc_source]]
+regsub -all {\[file dirname \[info script\]\]} $sdc_text [list $sdc_folder] sdc_text
+set sdc_copy [file tempfile sdc_path flat_func.sdc]
+puts $sdc_copy $sdc_text
+close $sdc_copy
 read_parasitics
-read_sdc [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$project_root/flow/vmem_top/func.sdc"}]
+read_sdc $sdc_path
+file delete $sdc_path
 read_parasitics
+puts "port reference: mean clock arrival of the top's own registers, [format %.1f [mean_clock_arrival clk]] ps for clk"
 
 set failures 0
 
