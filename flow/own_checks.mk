@@ -133,3 +133,28 @@ check-targets-bad: $(OWN_SLICE_DB)
 	  echo "check_targets passed a slice of SLVT cells"; exit 1; \
 	fi
 	grep '^FAIL slvt:' $(OWN_BUILD)/bad/check_targets.log
+
+# hold that the slice views leave out: the worst hold slack at every slice input, flat and against the views, on one
+# top database and its parasitics; the largest difference at the fast corner is the top's SLICE_HOLD_GAP
+.PHONY: slice-hold-gap
+slice-hold-gap: $(OWN_BUILD)/flat/vmem_slice/netlist.v $(OWN_BUILD)/flat/vmem_top/netlist.v
+	mkdir -p $(OWN_BUILD)/gap
+	for role in slow fast; do \
+	  for mode in flat view; do \
+	    $(flat_env) SLICE_VIEWS=$(OWN_SLICE_VIEWS) FLOW_ROLE=$$role GAP_MODE=$$mode GAP_OUT=$(OWN_BUILD)/gap/$${role}_$$mode.txt \
+	      sta -exit -threads $(THREADS) scripts/slice_hold_gap.tcl > $(OWN_BUILD)/gap/$${role}_$$mode.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	for role in slow fast; do \
+	  grep -q '^slice_hold_gap:' $(OWN_BUILD)/gap/$${role}_flat.log && grep -q '^slice_hold_gap:' $(OWN_BUILD)/gap/$${role}_view.log \
+	    || { echo "FAIL slice hold gap at $$role did not finish"; exit 1; }; \
+	  awk -v role=$$role 'NR == FNR { view[$$1 " " $$2] = $$3; next } \
+	    !(($$1 " " $$2) in view) { missing++; next } \
+	    { gap = view[$$1 " " $$2] - $$3; count++; total += gap; if (count == 1 || gap > worst) { worst = gap; at = $$1 "/" $$2 } \
+	      if ($$3 < 0) flat++; if (view[$$1 " " $$2] < 0) viewed++ } \
+	    END { if (!count || missing) { print "FAIL slice hold gap at " role ": " count " inputs matched, " missing " missing"; exit 1 } \
+	      printf "%s: %d slice inputs, hold gap mean %.1f ps, largest %.1f ps at %s; below 0: %d flat, %d against the views\n", \
+	        role, count, total / count, worst, at, flat, viewed }' \
+	    $(OWN_BUILD)/gap/$${role}_view.txt $(OWN_BUILD)/gap/$${role}_flat.txt || exit 1; \
+	done

@@ -25,13 +25,23 @@ $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/global_route.odb flow/vmem_top/
 	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/droute.tcl > $(@D)/droute.log 2>&1 \
 	  || { tail -20 $(@D)/droute.log; exit 1; }
 
+# hold ECO on the routed top, for the paths into the slices that flat timing reads worse than the slice views do
+# SLICE_HOLD_GAP is that difference in ps: make slice-hold-gap on the top's tree stage gave 45.5 ps at most at FF
+# (mean 24.1) and 76.8 ps at SS (mean 44.4), where the paths into the slices keep far more hold
+SLICE_HOLD_GAP ?= 46
+$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/route.odb flow/vmem_top/eco.tcl $(TOP_SCRIPTS)
+	mkdir -p $(@D)
+	$(top_backend_env) SLICE_HOLD_GAP=$(SLICE_HOLD_GAP) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/eco.tcl > $(@D)/eco.log 2>&1 \
+	  || { tail -20 $(@D)/eco.log; exit 1; }
+
 # the slice's layout is merged when it exists, else its cell stays empty and the stream-out fails
-$(TOP_GDS) $(TOP_FINAL) &: $(TOP_BUILD)/route/route.odb flow/vmem_top/finish.tcl flow/vmem_top/session.tcl $(TOP_SCRIPTS) $(wildcard $(SLICE_GDS))
+$(TOP_GDS) $(TOP_FINAL) &: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/finish.tcl flow/vmem_top/session.tcl $(TOP_SCRIPTS) $(wildcard $(SLICE_GDS))
 	mkdir -p $(@D)
 	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-.PHONY: cts-top route-top gds-top
+.PHONY: cts-top route-top eco-top gds-top
+eco-top: $(TOP_BUILD)/eco/eco.odb
 cts-top: $(TOP_BUILD)/cts/cts.odb
 route-top: $(TOP_BUILD)/route/route.odb
 gds-top: $(TOP_GDS)

@@ -35,13 +35,30 @@ Third attempt (the same tree, route stage as committed)::
     worst slack min 1.9
     tns max -1.7
 
-Detailed routing of this database started at once, on 14 threads, and had not finished when this was written. Its first pass took 35 minutes and ended with 68,084 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3::
+Detailed routing of this database ran on 14 threads. Its first pass took 35 minutes and ended with 68,084 violations, most of them end-of-line keep-outs, shorts and spacing on M2 and M3::
 
     [INFO DRT-0199]   Number of violations = 68084.
     Short                0      1  10379    535   3690     52   2222     73    674     45    806     13    105
     eolKeepOut           0      0  16881      0   5312      0   3916      0    791      0    223      0     51
 
-Later passes brought the count to about 24,000 after two hours. A later run of the stage can start from the saved global route (``droute.tcl``). The log of this run was partly overwritten when the route stage was started again by mistake through a make target that depends on the global route; the accidental runs were stopped before they wrote any database, and the tree stage that they repeated wrote the same database from the same inputs.
+Later passes brought the count to about 24,000 after two hours, when the run was stopped. With no layer adjustment the global route had used every M2 track in some 8,000 gcells of the band while M5 to M7 stayed below 13% in use, so the detailed router had no room left for pin access.
+
+Fourth attempt (commit 2cd3de3, the same tree rebuilt from a clean build folder)::
+
+    M2              990039        471233           47.60%             0 /  0 /  0
+    M5              946032        207235           21.91%             0 /  0 /  0
+    M7              779290         39577            5.08%             0 /  0 /  0
+    Total          5756533       1903830           33.07%             0 /  0 /  0
+    [INFO RSZ-0032] Inserted 615 hold buffers.
+    worst slack max -4.6
+    worst slack min 1.7
+
+The route stage now keeps the platform's quarter of the tracks on M2 to M5 and a tenth on M6 and M7, where the clock nets and the tree roots' double spacing go. Global routing still ended without overflow, and repair on its parasitics left setup at -4.6 ps (one endpoint) and hold at +1.7 ps. Detailed routing then began with 32,687 violations and reached none in 17 passes and 68 minutes (peak memory 23.8 GB)::
+
+    0th:32687 1st:7661 2nd:6969 3rd:1494 4th:893 5th:604 6th:362 7th:310 8th:217 9th:103
+    10th:47 11th:42 12th:21 13th:10 14th:10 15th:10 16th:0
+    Total wire length = 1110336 um.
+    Total number of vias = 896047.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,7 @@
 source [file join [file dirname [info script]] session.tcl]
-open_stage route
+# the hold ECO's database, or FINISH_STAGE's (route for the detailed route before the ECO)
+set finish_stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "eco"}]
+open_stage $finish_stage
 set block [ord::get_db_block]
 
 # final checks
@@ -8,7 +10,7 @@ if {![design_is_routed]} {
   error "nets left unrouted"
 }
 set markers 0
-set report [open $build/route/drc.rpt]
+set report [open $build/$finish_stage/drc.rpt]
 while {[gets $report line] >= 0} {
   if {[string match violation* $line]} { incr markers }
 }
