@@ -28,7 +28,7 @@ gds = "build/flow/vmem_slice/final/vmem_slice.gds"
 lib = { slow = "build/flow/vmem_slice/abstract/vmem_slice_slow.lib", typical = "build/flow/vmem_slice/abstract/vmem_slice_typical.lib", fast = "build/flow/vmem_slice/abstract/vmem_slice_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
@@ -93,8 +93,8 @@ from = ["u_apb_reset_sync.u_sync.sync_out"]
 reason = "the APB logic reset into the clk side of the register bridge, through a two-flop synchronizer and one more flop"
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_config.reset_delay"]
-reason = "the clk side's reset state back to the APB side, which clears its request toggle only once it sees it"
+from = ["u_config.clock_side_rst_n"]
+reason = "the clk side's reset state (register reset_delay, named by its output clock_side_rst_n in the netlist) back to the APB side, which clears its request toggle only once it sees it"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.request_write", "u_apb.request_index", "u_apb.request_data", "u_apb.parity_invert", "u_apb.border", "u_apb.tile_width", "u_apb.tile_height"]
@@ -116,6 +116,12 @@ scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test mode hands each raw reset straight to its domain's flip-flops, which scan controls while shifting"
+
+# register read data bits that no register defines
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[24]", "apb_rdata[27]", "apb_rdata[29]", "apb_rdata[31]"]
+reason = "no register has these bits, and the interface's register section says that unused bits read as 0"
 
 # inputs that the register interface does not need
 [[allow]]

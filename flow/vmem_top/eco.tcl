@@ -136,7 +136,10 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "ECO: $changed_cells cells new or changed, [dict size $touched] nets to route again"
-global_route -end_incremental -resistance_aware
+# without a bound the incremental global route was still in its congestion iterations after 45 minutes on these
+# 15,210 nets; ten iterations left no overflow on the whole top, and what may remain goes to the detailed router
+global_route -end_incremental -resistance_aware -congestion_iterations 10 -allow_congestion \
+  -congestion_report_file $build/eco/congestion.rpt
 
 detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 20 -verbose 1
 if {![design_is_routed]} {

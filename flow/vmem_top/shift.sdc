@@ -54,6 +54,10 @@ set_input_delay {*}$core -max 455 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 # in test mode presetn reaches the APB flops and, through the bypass, the clk side of the register bridge, so it is timed as an asynchronous input in both domains with a bound and no hold check
 set_max_delay 5000 -ignore_clock_latency -from [get_ports presetn]
+# in test mode presetn also reaches apb_ready and apb_slverr through the handshake block's bypass, with no register
+# between, and the outputs' 5 ns budget left that path no time at all (-524 ps at SS); its assertion is asynchronous
+# and has to reach the outputs within one pclk cycle, counted with that budget
+set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn] -to [get_ports {apb_ready apb_slverr}]
 # presetn is released synchronously to pclk and re-synchronized in each domain, so its hold is not timed
 set_false_path -hold -from [get_ports presetn]
 
