@@ -63,7 +63,8 @@ clean:
 
 # layout pictures for runs/ (committed, made by this rule)
 PICTURE_DBS ?= vmem_slice_place=$(SLICE_BUILD)/place/place.odb vmem_top_place=$(FLOW_BUILD)/vmem_top/place/place.odb \
-  vmem_slice_final=$(SLICE_FINAL) vmem_top_global_route=$(FLOW_BUILD)/vmem_top/route/global_route.odb
+  vmem_slice_final=$(SLICE_FINAL) vmem_top_global_route=$(FLOW_BUILD)/vmem_top/route/global_route.odb \
+  vmem_top_route=$(FLOW_BUILD)/vmem_top/route/route.odb
 .PHONY: pictures
 pictures:
 	for item in $(PICTURE_DBS); do \

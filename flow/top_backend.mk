@@ -29,7 +29,12 @@ $(TOP_BUILD)/route/route.odb: $(TOP_BUILD)/route/global_route.odb flow/vmem_top/
 # SLICE_HOLD_GAP is that difference in ps: make slice-hold-gap on the top's tree stage gave 45.5 ps at most at FF
 # (mean 24.1) and 76.8 ps at SS (mean 44.4), where the paths into the slices keep far more hold
 SLICE_HOLD_GAP ?= 46
-$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/route.odb flow/vmem_top/eco.tcl $(TOP_SCRIPTS)
+$(TOP_BUILD)/eco/route.spef: $(TOP_BUILD)/route/route.odb flow/vmem_top/extract.tcl
+	mkdir -p $(@D)
+	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/extract.tcl > $(@D)/extract.log 2>&1 \
+	  || { tail -20 $(@D)/extract.log; exit 1; }
+
+$(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/eco/route.spef flow/vmem_top/eco.tcl $(TOP_SCRIPTS)
 	mkdir -p $(@D)
 	$(top_backend_env) SLICE_HOLD_GAP=$(SLICE_HOLD_GAP) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }

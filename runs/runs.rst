@@ -160,3 +160,36 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      -
      -
      - top_route.rst
+   * - 2cd3de3 (rebuilt from a clean build folder)
+     - vmem_top
+     - global route, detailed route with no router marker
+     - -4.6 global route
+     - -4.6
+     - +1.7 (FF)
+     - 0
+     - 0 router markers
+     - 72,314 with slices
+     -
+     - top_route.rst
+   * - 07c77e0 (route of 2cd3de3, finish without ECO)
+     - vmem_top
+     - GDS, sign-off run: 21 checks pass, 9 fail
+     - -55.7
+     - -2,280
+     - -4.4 (FF)
+     - 0
+     - 0 judged (deck on 211 of 1,054 windows)
+     - 72,314 with slices
+     - 49,742 synthesized
+     - top_route.rst
+   * - c2ccc4e to 07c77e0
+     - vmem_top
+     - hold ECO, three versions stopped in detailed routing
+     -
+     -
+     -
+     -
+     - 3,477,360 and 625,477 in the first pass
+     -
+     -
+     - top_route.rst

@@ -88,8 +88,16 @@ The route stage now keeps the platform's quarter of the tracks on M2 to M5 and a
      - -1.7
      - +1.9
      - 0
-
-Not checked: the detailed route's end, extracted timing, the clock trunk layers at the top, the GDS merge and the top's sign-off run.
+   * - fourth attempt, global route after repair (commit 2cd3de3)
+     - -4.6
+     - -4.6
+     - +1.7
+     - 0
+   * - fourth attempt, detailed route, extracted (sign-off run)
+     - -55.7
+     - -2,280
+     - -4.4
+     - 0, no router marker
 
 
 Flat timing
@@ -104,7 +112,43 @@ The project's flat timing script was run at SS on the globally routed top (paras
 
 The hold miss runs from the core logic reset (``u_core_reset_sync.u_sync.sync_out``) into slice 2, whose registers sit about 200 ps later on the clock than the top's, and the top's analysis against the slice's Liberty view does not show it. The setup miss is a fault of the script: in a flat netlist its port budgets count from a register inside a slice at 599 ps instead of the top's mean of about 385 ps, so every port path reads some 200 ps short. At FF the exchange links pass (hold at least +71 ps), while the access bundle into the slices misses hold by 49 ps (``u_slice_1/in_write_enable[2]``) and ``u_fill.pin_line[2]`` by 57 ps. At SS the links have at least +203 ps of setup (4 to 3 and 0 to 7), and the read data out of the slices misses setup by 42 ps (``u_output.g_lane[24].choice[22]``). These rest on placement-estimated parasitics at the top and are to be run again on final databases.
 
-Next run
+The script now reads a copy of the constraints in which the mean clock arrival leaves out every register inside a slice, as sign-off does with the slice as a macro. On the rebuilt tree stage its port reference is 427.5 ps at SS, and the fill inputs no longer lead the report::
+
+    FAIL setup: worst slack -0.036 ns, total negative slack -1.911 ns
+         setup      clk      -0.036 ns at u_output.g_lane[37].choice[31]$_DFF_P_/D
+    FAIL hold: worst slack -0.033 ns, total negative slack -0.573 ns
+         hold       clk      -0.033 ns at u_slice_2/bank_read[4]$_SDFF_PN0_/D
+    FAIL boundary: access bundle into the slices, min slack -0.015 ns at u_slice_1/in_write_enable[3]$_DFF_P_/D
+
+At FF the access bundle misses hold by 50 ps, and ``u_fill.pin_data[995]`` by 63 ps. The last one is a path of the top alone: the script estimates the top's clock wires at the platform's 51 ohm/um where the flow takes M6, so it is to be judged on extracted parasitics. The 600 ps clock case still fails at the 4 to 3 link.
+
+Sign-off before the ECO
+-----------------------
+
+The fourth attempt's route went through the finish stage (GDS with the slice's layout merged, ``FINISH_STAGE=route``) and a full ``signoff run signoff/vmem_top.toml`` (49 minutes on 10 jobs, not recorded). The top's clock trunk wire lay 95.1% on M6 and M7 (3,570 of 3,754 um), against a target of 95%. Of the sign-off checks, 21 passed, among them routing, LVS, DRC (on 211 of 1,054 windows), bench, gate-level simulation, coverage, mutants, clocks and the levels check. The failures were::
+
+    fail setup/func/SS: -0.055677 ns (at least 0), u_slice_0/rd_data[94] to u_output.g_lane[50].choice[30]$_DFF_P_/D; 152 of 18888 endpoints miss
+    fail hold/func/FF: -0.00436 ns (at least 0), u_fill.pin_data[974]$_DFF_P_/QN to u_fill.pin_data[982]$_DFF_P_/SI; 56 of 18882 endpoints miss
+    fail output_setup/shift/SS: -0.52373 ns (at least 0), presetn to apb_slverr
+    fail slew/func/SS: 947 pins over; worst place43533/A 0.182 ns (at most 0.12)
+    fail drop/VDD: 9.8131 % (at most 2), 68.7 mV at clkbuf_leaf_24_u_output.output_clk (296.892, 149.31)
+    fail drop/VSS: 10.193 % (at most 2), 71.3 mV at clkbuf_leaf_11_u_output.output_clk (298.674, 171.18)
+
+Global-route parasitics had shown setup at -4.6 ps and no slew violation. Extraction reads the long read-data nets out of the slices slower: the worst path passes three BUFx3 repeaters of about 60 ps each behind ``u_slice_0/rd_data[94]``.
+
+The shift-mode miss is a constraint fault: in test mode ``presetn`` reaches ``apb_ready`` and ``apb_slverr`` through the bypass without a register, and the outputs' 5 ns budget used up the 5 ns bound on ``presetn``. That path now has one ``pclk`` cycle. Four other failures were items of the sign-off configuration (the register behind ``u_config.clock_side_rst_n`` in crossings, four ``apb_rdata`` bits that no register has, and the slices' ``scan_in`` pins that stitching rewires, in equiv and rtl); after the fixes, structure, crossings and equiv passed in a run of those checks alone. One exception was reported without a reason at a line of the shift constraints that had been edited while the run was going; it was not run again.
+
+The drop was measured with the top fed only at the two ends of each M9 strap, on the die edge. The top is a block inside a chip, so the sign-off configuration now feeds it where the chip's grid joins its M9 straps, every 40 um along each (``scripts/power_sources.py``). The drop then falls to 3.74% on VDD and 3.20% on VSS, worst at the slices, which is still above the top's 2%. Each M9 strap is 1.6 um wide at a 20 um pitch, so 20 um of it is 12.5 squares, and the top's grid needs wider M8 and M9 straps and a new run from its power grid stage.
+
+Hold ECO
 --------
 
-Two changes to the route stage were tried through global route on an earlier tree of the same floorplan and go into the next run, so the committed stage differs from the one that made the database above. With no layer adjustment the global route used every M2 track in some 8,000 gcells of the band while M5 to M7 stayed below 13% in use, which matches the first pass's violations on M2 and M3, so M2 now keeps a fifth of its tracks (adjustment 0.2). Setup repair no longer removes buffers, because removing one buffer of a fanout tree put 93 loads on a BUFx10 with 164 ps of slew. On that tree the global route still had no overflow, and setup after repair was -2.2 ps with hold +2.9 ps and no slew or capacitance violations. Neither change has been through detailed routing yet.
+The top's analysis reads each slice through its Liberty view, which leaves out the on-chip variation inside the slice. ``make slice-hold-gap`` times every one of the 4,440 slice inputs both ways on one database: flat, with both netlists and each level's parasitics, and against the views::
+
+    slow: 4440 slice inputs, hold gap mean 44.4 ps, largest 76.8 ps at u_slice_0/xin_data[204]; below 0: 9 flat, 0 against the views
+    fast: 4440 slice inputs, hold gap mean 24.1 ps, largest 45.5 ps at u_slice_4/ctl_x[9]; below 0: 911 flat, 267 against the views
+
+That was on the tree stage; on the detailed route the figures were the same within 1 ps. The ECO stage (``flow/vmem_top/eco.tcl``) therefore sets the hold uncertainty of the slices' clock pins to 8 + 46 ps, reads the routed top's extracted parasitics, and runs ``repair_design``, setup repair and hold repair (546 buffers for 419 slew violations, 228 cells resized, 3,194 hold buffers).
+
+Three versions of the stage failed in detailed routing. The first legalized the whole top, which moved thousands of routed cells by up to 9 um, and its router counted 3,477,360 violations at 90% of its first pass. The second placed only new and resized cells (the others locked) and removed the wires of the 15,210 nets they touch, but its incremental global route was still in its congestion iterations after 45 minutes; it is now held to ten. The third still began with 625,477 violations at 20% of the first pass, because it extracted the parasitics in the same session, and extraction drops the router's patches from the database in memory. Extraction is now a stage of its own (``extract.tcl``). The fourth version's detailed routing had not finished when this was written.
+

@@ -33,11 +33,7 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# extracted parasitics, read back from their file for each corner
-file mkdir $build/eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco/route.spef
+# extracted parasitics of the routed top, for each corner
 foreach role {slow fast} {
   read_spef -corner $role $build/eco/route.spef
 }
@@ -130,6 +126,32 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
   }
 }
+# the neighbours of those cells too: with only the touched nets routed again, the router stopped after 12 minutes
+# with DRT-1231 at u_config.response_data[15]$_SDFFE_PN0P_/SE, a pin beside a new buffer on a net that was not touched
+set rows [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE"} continue
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed_cells $name] && [dict get $routed_cells $name] eq [footprint $inst]} continue
+  set box [$inst getBBox]
+  if {![dict exists $rows [$box yMin]]} continue
+  foreach entry [dict get $rows [$box yMin]] {
+    lassign $entry low high other
+    if {$high < [$box xMin] - $reach || $low > [$box xMax] + $reach || $other eq $inst} continue
+    incr neighbours
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched [$net getName] $net }
+    }
+  }
+}
+puts "ECO: $neighbours neighbouring cells within 1 um"
 # a net whose cells are all gone or unchanged but that lost a pin, such as one split by a buffer, is among them through the new buffer
 dict for {name net} $touched {
   set wire [$net getWire]

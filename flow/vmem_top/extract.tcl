@@ -1,0 +1,13 @@
+set flow_dir [file normalize [file dirname [info script]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build [file normalize $::env(TOP_BUILD)]
+
+source $platform/liberty_suppressions.tcl
+
+# parasitics of the routed top, in a session of its own, because extraction drops the router's patches from the
+# database in memory, and a detailed route after it in the same session began with 625,477 violations
+read_db $build/route/route.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/route.spef
