@@ -140,6 +140,10 @@ The shift-mode miss is a constraint fault: in test mode ``presetn`` reaches ``ap
 
 The drop was measured with the top fed only at the two ends of each M9 strap, on the die edge. The top is a block inside a chip, so the sign-off configuration now feeds it where the chip's grid joins its M9 straps, every 40 um along each (``scripts/power_sources.py``). The drop then falls to 3.74% on VDD and 3.20% on VSS, worst at the slices, which is still above the top's 2%. Each M9 strap is 1.6 um wide at a 20 um pitch, so 20 um of it is 12.5 squares, and the top's grid needs wider M8 and M9 straps and a new run from its power grid stage.
 
+Flat timing on the routed top before the ECO, with the extracted parasitics of both levels, passes the eight exchange links (at least +189 ps of setup at SS and +71 ps of hold at FF) and hold at SS (+4 ps). It misses setup at SS by 42 ps on the same read data path that sign-off names (-55.7 ps against the views), hold at FF by 26 ps at ``u_slice_4/in_border[3]`` (scan data from the top into the slice) and by 16 ps on the access bundle (``u_slice_0/in_fill[164]``).
+
+The project's other checks on that database: the scan shift simulation passes through all nine chains, each of chains 0 to 7 with its slice's netlist (2,232 or 2,233 flops); check_floorplan passes (outline, macros, pins, signals on M7 and below, and the chains through the slices) once its routing item read wires through their encoding, since the wire method that it called exists only for databases without routing; check_targets passes the derates, transition limits, SLVT share (0.7%) and channels, and fails the clock trunk share: 94.2% of 4,942.6 um on M6 and M7 (M4 112.2, M5 106.6, M2 and M3 69.0 um), against 95%. The finish stage's own count, which leaves out the nets into the slices' clock pins, gave 95.1%.
+
 Hold ECO
 --------
 
@@ -150,5 +154,9 @@ The top's analysis reads each slice through its Liberty view, which leaves out t
 
 That was on the tree stage; on the detailed route the figures were the same within 1 ps. The ECO stage (``flow/vmem_top/eco.tcl``) therefore sets the hold uncertainty of the slices' clock pins to 8 + 46 ps, reads the routed top's extracted parasitics, and runs ``repair_design``, setup repair and hold repair (546 buffers for 419 slew violations, 228 cells resized, 3,194 hold buffers).
 
-Three versions of the stage failed in detailed routing. The first legalized the whole top, which moved thousands of routed cells by up to 9 um, and its router counted 3,477,360 violations at 90% of its first pass. The second placed only new and resized cells (the others locked) and removed the wires of the 15,210 nets they touch, but its incremental global route was still in its congestion iterations after 45 minutes; it is now held to ten. The third still began with 625,477 violations at 20% of the first pass, because it extracted the parasitics in the same session, and extraction drops the router's patches from the database in memory. Extraction is now a stage of its own (``extract.tcl``). The fourth version's detailed routing had not finished when this was written.
+Three versions of the stage failed in detailed routing. The first legalized the whole top, which moved thousands of routed cells by up to 9 um, and its router counted 3,477,360 violations at 90% of its first pass. The second placed only new and resized cells (the others locked) and removed the wires of the 15,210 nets they touch, but its incremental global route was still in its congestion iterations after 45 minutes; it is now held to ten. The third still began with 625,477 violations at 20% of the first pass, because it extracted the parasitics in the same session, and extraction drops the router's patches from the database in memory. Extraction is now a stage of its own (``extract.tcl``). The fourth version's first pass went well (18,492 violations at 60%), but after 12 minutes the router stopped::
+
+    [ERROR DRT-1231] Pin u_config.response_data\[15\]$_SDFFE_PN0P_/SE does not have access point
+
+That pin lies beside a new buffer, on a net that no change touched. The fifth version also routes again the nets of every cell within 1 um of a new or changed one in its row.
 

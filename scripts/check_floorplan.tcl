@@ -233,9 +233,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-      fail "routing: [$net getName] has wire on [[$shape getTechLayer] getName]"
+  # the layer of every wire step, read back through the wire's encoding
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_routing} {
+      fail "routing: [$net getName] has wire on [$layer getName]"
       set ok 0
       break
     }

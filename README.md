@@ -22,14 +22,14 @@ Figures come from the runs named in the last column; the slice's are from its si
 | Slice DRC and LVS | clean | clean | runs/slice_eco.rst |
 | Slice power, workload at TT | grid sized for it | 33.0 mW | runs/slice_eco.rst |
 | Slice clock trunk on M5-M6 | at least 95% | 87.2% | own check check-targets-slice on the final slice |
-| SLVT share | at most 32% | slice 9.9%, top 0.6% placed | own check on the final slice, runs/top_place.rst |
+| SLVT share | at most 32% | slice 9.9%, top 0.7% | own check check-targets on the final slice and the routed top before its ECO |
 | Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass, setup, slew and IR drop fail | runs/top_route.rst, sign-off before the ECO |
 | Top setup at SS | 0 ps or better | -55.7 ps (152 endpoints) | runs/top_route.rst |
 | Top hold at FF | 0 ps or better | -4.4 ps (56 endpoints) | runs/top_route.rst |
 | Top slew | 120 ps data | 947 pins over, worst 182 ps | runs/top_route.rst |
 | Top static IR drop | 2% of the 3% budget | 3.74% VDD, 3.20% VSS, fed every 40 um on M9 | runs/top_route.rst |
 | Top detailed routing, DRC, LVS | clean | no router marker, DRC and LVS pass | runs/top_route.rst |
-| Top clock trunk on M6-M7 | at least 95% | 95.1% | top finish stage, runs/top_route.rst |
+| Top clock trunk on M6-M7 | at least 95% | 94.2% of 4,943 um | own check check-targets-top on the routed top before its ECO |
 | Top power, workload at TT | grid sized for it | 296.8 mW | top sign-off run |
 | Die outline | taller than wide | 304.128 x 331.830 um | check_floorplan on the placed top |
 | Slice starting utilization | 52% | 52.0% | runs/slice_place.rst |
@@ -46,13 +46,13 @@ Closed:
 - the constraints of both levels in both modes;
 - the slice from synthesis to GDS, views and a timing ECO, with a sign-off run that passes every check (runs/slice_eco.rst);
 - the top through placement, its clock tree, a global route without overflow and a detailed route with no router marker, streamed to GDS with the slices merged;
-- the project's own checks (scan shift, four-state simulation, flat timing, targets, floorplan and outline), each seen to fail on a bad input.
+- the project's own checks (scan shift, four-state simulation, flat timing, targets, floorplan and outline), each seen to fail on a bad input; on the routed top before its ECO the scan shift passes through all nine chains, with each slice's netlist in its chain.
 
 Open:
 - the top's setup (-55.7 ps), hold (-4.4 ps) and slew (947 pins) on extracted parasitics, which the ECO stage repairs, and a sign-off run on its result (runs/top_route.rst);
 - the top's static IR drop (3.74% against 2%), which needs wider M8 and M9 straps and a new top run from the power grid stage;
-- the slice's clock trunk share on M5-M6 (87.2% against 95%), which needs the slice routed again;
-- hold at the slices' inputs, which the slice views read up to 46 ps better at FF and 77 ps at SS than flat timing does; the ECO adds that margin, and flat timing, the top's scan shift and targets wait for its result;
+- the clock trunk shares, 87.2% on M5-M6 in the slice and 94.2% on M6-M7 at the top, against 95%, which need both levels routed again;
+- flat timing on the routed top, which passes the exchange links and misses setup by 42 ps at SS on the read data out of the slices and hold by up to 26 ps at FF into them, because the slice views read hold at the slices' inputs up to 46 ps better at FF (77 ps at SS) than flat timing does; the ECO adds that margin;
 - runs/signoff.csv holds no figures of the top yet, since no top run was recorded.
 
 ## Tools
