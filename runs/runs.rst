@@ -171,7 +171,7 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      - 72,314 with slices
      -
      - top_route.rst
-   * - 07c77e0 (route of 2cd3de3, finish without ECO)
+   * - c2ccc4e (route of 2cd3de3, finish without ECO)
      - vmem_top
      - GDS, sign-off run: 21 checks pass, 9 fail
      - -55.7
@@ -182,9 +182,9 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      - 72,314 with slices
      - 49,742 synthesized
      - top_route.rst
-   * - c2ccc4e to 07c77e0
+   * - c2ccc4e to e92fc19
      - vmem_top
-     - hold ECO, three versions stopped in detailed routing
+     - hold ECO, four versions stopped in detailed routing
      -
      -
      -

@@ -4,11 +4,11 @@ Hendaye-VMEM is the 2D vector memory of a vision DSP. It holds two tiles of 128 
 
 ![top after detailed routing: eight slices in two rows about the band of top logic, with the fill pins on the west edge and the read pins on the east](runs/vmem_top_route.png)
 
-The design is **not signed off**. The slice's sign-off run passes every check (SIGNOFF PASS, 28 checks, rebuilt from a clean build folder at commit 2cd3de3), but the slice misses the project's own clock trunk target. The top is routed with no router marker and streamed to GDS, and its first sign-off run (on the route before its ECO) passes 21 checks, among them routing, DRC, LVS, bench and gate-level simulation, while setup, slew and IR drop fail. The timing ECO for those misses had not finished routing when these figures were taken. What is open is listed in signoff/pending and below.
+The design is **not signed off**. The slice's sign-off run passes every check (SIGNOFF PASS, 28 checks, rebuilt from a clean build folder with the slice scripts of commit 35ca6c6), but the slice misses the project's own clock trunk target. The top is routed with no router marker and streamed to GDS, and its first sign-off run (on the route before its ECO) passes 21 checks, among them routing, DRC, LVS, bench and gate-level simulation, while setup, slew and IR drop fail. The timing ECO for those misses had not finished routing when these figures were taken. What is open is listed in signoff/pending and below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the slice's are from its sign-off run of the build of commit 2cd3de3 (the same database as commit 0c09288), the top's from the sign-off run of commit 07c77e0 on the route of 2cd3de3 (runs/top_route.rst).
+Figures come from the runs named in the last column; the slice's are from its sign-off run of that rebuild, whose figures equal those recorded at commit 0c09288, the top's from the sign-off run of commit c2ccc4e on the route of commit 2cd3de3 (runs/top_route.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,7 +49,7 @@ Closed:
 - the project's own checks (scan shift, four-state simulation, flat timing, targets, floorplan and outline), each seen to fail on a bad input; on the routed top before its ECO the scan shift passes through all nine chains, with each slice's netlist in its chain.
 
 Open:
-- the top's setup (-55.7 ps), hold (-4.4 ps) and slew (947 pins) on extracted parasitics, which the ECO stage repairs, and a sign-off run on its result (runs/top_route.rst);
+- the top's setup (-55.7 ps), hold (-4.4 ps) and slew (947 pins) on extracted parasitics, which the ECO stage is written to repair; its detailed routing has not yet finished, so it has no sign-off run (runs/top_route.rst);
 - the top's static IR drop (3.74% against 2%), which needs wider M8 and M9 straps and a new top run from the power grid stage;
 - the clock trunk shares, 87.2% on M5-M6 in the slice and 94.2% on M6-M7 at the top, against 95%, which need both levels routed again;
 - flat timing on the routed top, which passes the exchange links and misses setup by 42 ps at SS on the read data out of the slices and hold by up to 26 ps at FF into them, because the slice views read hold at the slices' inputs up to 46 ps better at FF (77 ps at SS) than flat timing does; the ECO adds that margin;
