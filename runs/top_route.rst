@@ -158,5 +158,5 @@ Three versions of the stage failed in detailed routing. The first legalized the 
 
     [ERROR DRT-1231] Pin u_config.response_data\[15\]$_SDFFE_PN0P_/SE does not have access point
 
-That pin lies beside a new buffer, on a net that no change touched. The fifth version also routes again the nets of every cell within 1 um of a new or changed one in its row.
+That pin lies beside a new buffer, on a net that no change touched. The fifth version also routes again the nets of every cell within 1 um of a new or changed one in its row (30,189 nets in all). It passed the point where the fourth had stopped, and its passes went 54,996, 6,307 and 3,967 violations; it was still routing when the session's work was committed, so the ECO has no database, GDS or sign-off run yet. Its repair ended with setup at +0.0 ps and hold at +3.0 ps against the views with the slice margin, before routing, on extracted parasitics for the old nets and none for the new ones (EST-0027), so these figures are estimates.
 
