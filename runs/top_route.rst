@@ -136,7 +136,7 @@ The fourth attempt's route went through the finish stage (GDS with the slice's l
 
 Global-route parasitics had shown setup at -4.6 ps and no slew violation. Extraction reads the long read-data nets out of the slices slower: the worst path passes three BUFx3 repeaters of about 60 ps each behind ``u_slice_0/rd_data[94]``.
 
-The shift-mode miss is a constraint fault: in test mode ``presetn`` reaches ``apb_ready`` and ``apb_slverr`` through the bypass without a register, and the outputs' 5 ns budget used up the 5 ns bound on ``presetn``. That path now has one ``pclk`` cycle. Four other failures were items of the sign-off configuration (the register behind ``u_config.clock_side_rst_n`` in crossings, four ``apb_rdata`` bits that no register has, and the slices' ``scan_in`` pins that stitching rewires, in equiv and rtl); after the fixes, structure, crossings and equiv passed in a run of those checks alone. One exception was reported without a reason at a line of the shift constraints that had been edited while the run was going; it was not run again.
+The shift-mode miss is a constraint fault: in test mode ``presetn`` reaches ``apb_ready`` and ``apb_slverr`` through the bypass without a register, and the outputs' 5 ns budget used up the 5 ns bound on ``presetn``. That path now has one ``pclk`` cycle. Four other failures were items of the sign-off configuration (the register behind ``u_config.clock_side_rst_n`` in crossings, four ``apb_rdata`` bits that no register has, and the slices' ``scan_in`` pins that stitching rewires, in equiv and rtl); after the fixes, structure, crossings and equiv passed in a run of those checks alone. One exception was reported without a reason at a line of the shift constraints that had been edited while the run was going. A run of exceptions, sdc, constrained and slack alone on the same database and the committed constraints then passed the first three, and slack failed only setup at SS and hold at FF as above: the shift-mode output miss was gone.
 
 The drop was measured with the top fed only at the two ends of each M9 strap, on the die edge. The top is a block inside a chip, so the sign-off configuration now feeds it where the chip's grid joins its M9 straps, every 40 um along each (``scripts/power_sources.py``). The drop then falls to 3.74% on VDD and 3.20% on VSS, worst at the slices, which is still above the top's 2%. Each M9 strap is 1.6 um wide at a 20 um pitch, so 20 um of it is 12.5 squares, and the top's grid needs wider M8 and M9 straps and a new run from its power grid stage.
 
