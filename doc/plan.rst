@@ -393,7 +393,7 @@ Clocking and power
 
 ``clk`` and ``pclk`` enter at the foot of the central channel on the south edge. The ``clk`` trunk runs north up the central channel on M7, along the band on M6 and into each slice's clock pin on its port edge. Inside a slice the trunk runs on M5 and M6. The ``pclk`` trunk is short and ends at the APB slave in the middle of the band. At least 95% of the trunk wire of each level must lie on its layers (M5 and M6 in the slice, M6 and M7 in the top).
 
-Slices route signals on M1 to M6 and the top on M1 to M7. The slice grid has M1 and M2 rails, M5 and M6 straps and its supply pins as M7 straps. The top has an M8 and M9 mesh joined to the slices' M7 pins and to the M5, M6 and M7 straps of the band. The specification's static IR drop limit of 3% per rail is shared out as 1% inside a slice and 2% in the top, because the two drops add. The top's supply pins are its M9 straps (1.6 um wide at a 20 um pitch per rail, over the die's full height), and the chip's grid must join every strap at points no more than 40 um apart along it. Sign-off feeds the top at those points. Fed only at the straps' ends on the die edge, the band's drop was 9.8% on VDD and 10.2% on VSS.
+Slices route signals on M1 to M6 and the top on M1 to M7. The slice grid has M1 and M2 rails, M5 and M6 straps and its supply pins as M7 straps. The top has an M8 and M9 mesh joined to the slices' M7 pins and to the M5, M6 and M7 straps of the band. The specification's static IR drop limit of 3% per rail is shared out as 1% inside a slice and 2% in the top, because the two drops add. The top's supply pins are its M9 straps, over the die's full height, and the chip's grid must join every strap at points no more than 40 um apart along it. Sign-off feeds the top at those points. The top was placed and routed with M8 and M9 straps 1.6 um wide at a 20 um pitch per rail; fed only at the straps' ends on the die edge, the band's drop was then 9.8% on VDD and 10.2% on VSS, and fed every 40 um, 3.74% and 3.20%, worst at the slices. The slices draw their current through their M7 pins, and the M7 strap from such a pin to the nearest M8 strap of its rail is up to 10 um of 0.544 um wide metal. The grid stage therefore draws the M8 and M9 straps again on the routed top at 1.8 um wide, 1.2 um apart, at a 6 um pitch per rail (the kit allows 2.0 um at most, and 1.0 um of spacing between wide straps). No signal runs on M8 or M9, so the route stays as it is, and the stage stops if any supply shape below M8 differs from the route's.
 
 The SRAM's Liberty charges 1.345 pJ on each clock edge whatever the enable, which is 2.96 mW at 1.1 GHz, and sign-off adds the specification's 1.5 mW per macro. Eight ungated SRAMs would draw 36 mW in a slice, so the SRAM clock is gated inside ``vmem_sram`` by the bank's access, and both grids are sized for the Liberty figure plus 1.5 mW. A column read uses all 64 banks, and rows, blocks and fill beats use 32 to 40. These power figures rest on a typical-only SRAM model and are estimates.
 

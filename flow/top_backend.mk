@@ -39,14 +39,21 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/eco/route.sp
 	$(top_backend_env) SLICE_HOLD_GAP=$(SLICE_HOLD_GAP) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 
+# the upper power mesh drawn again on the ECO's database, with wider M8 and M9 straps; no signal is routed there
+$(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/grid.tcl
+	mkdir -p $(@D)
+	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/grid.tcl > $(@D)/grid.log 2>&1 \
+	  || { tail -20 $(@D)/grid.log; exit 1; }
+
 # the slice's layout is merged when it exists, else its cell stays empty and the stream-out fails
-$(TOP_GDS) $(TOP_FINAL) &: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/finish.tcl flow/vmem_top/session.tcl $(TOP_SCRIPTS) $(wildcard $(SLICE_GDS))
+$(TOP_GDS) $(TOP_FINAL) &: $(TOP_BUILD)/grid/grid.odb flow/vmem_top/finish.tcl flow/vmem_top/session.tcl $(TOP_SCRIPTS) $(wildcard $(SLICE_GDS))
 	mkdir -p $(@D)
 	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-.PHONY: cts-top route-top eco-top gds-top
+.PHONY: cts-top route-top eco-top grid-top gds-top
 eco-top: $(TOP_BUILD)/eco/eco.odb
+grid-top: $(TOP_BUILD)/grid/grid.odb
 cts-top: $(TOP_BUILD)/cts/cts.odb
 route-top: $(TOP_BUILD)/route/route.odb
 gds-top: $(TOP_GDS)

@@ -1,15 +1,15 @@
 """Print the [power] feed points of vmem_top for its sign-off configuration.
 
 The chip's supply is taken to join every M9 strap of the top at points 40 um apart along it. The straps follow
-flow/vmem_top/pdn.tcl: 1.6 um wide at a 20 um pitch from x = 5.0 um plus the core offset, VSS first and VDD 3.2 um
-to its right, over the die's full height.
+flow/vmem_top/grid.tcl, which draws the top's M8 and M9 straps again after its ECO: 1.8 um wide at a 6 um pitch,
+VSS first at x = 4.64 um and VDD 3.0 um to its right, over the die's full height.
 """
 
 DIE_HEIGHT = 331.830
-STRAPS = 15
-PITCH = 20.0
+STRAPS = 50
+PITCH = 6.0
 FEED_PITCH = 40.0
-CENTERS = {"VSS": 5.54, "VDD": 8.74}
+CENTERS = {"VSS": 5.54, "VDD": 8.54}
 
 
 def points(net):

@@ -163,7 +163,7 @@ puts "ECO: $changed_cells cells new or changed, [dict size $touched] nets to rou
 global_route -end_incremental -resistance_aware -congestion_iterations 10 -allow_congestion \
   -congestion_report_file $build/eco/congestion.rpt
 
-detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 20 -verbose 1
+detailed_route -output_drc $build/eco/drc.rpt -droute_end_iter 30 -verbose 1
 if {![design_is_routed]} {
   error "nets left unrouted"
 }

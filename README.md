@@ -66,7 +66,7 @@ The project needs the sign-off command `signoff` (on the machine's PATH), which 
 | `make test` | the CI checks (bench, coverage, mutants, the slice flow through placement with its floorplan and outline checks, early sign-off of both levels); `.ci/run` calls it |
 | `make counts` | synthesis cell counts at 64 and 32 lanes |
 | `make place-slice`, `make gds-slice views-slice` | the slice through placement, then through its timing ECO to GDS and its views |
-| `make place-top`, `make gds-top` | the top through placement, from the slice's views, then through routing, its ECO and GDS |
+| `make place-top`, `make gds-top` | the top through placement, from the slice's views, then through routing, its ECO, the wider upper power mesh and GDS |
 | `make slice-hold-gap` | the hold that the slice views leave out at every slice input, flat against the views |
 | `make signoff` | every level to GDS, `signoff run` on each, and the project's own checks |
 | `make own-checks own-checks-bad` | the project's own checks and their bad inputs |
