@@ -39,10 +39,19 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/eco/route.sp
 	$(top_backend_env) SLICE_HOLD_GAP=$(SLICE_HOLD_GAP) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }
 
-# the upper power mesh drawn again on the ECO's database, with wider M8 and M9 straps; no signal is routed there
-$(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/grid.tcl
+# the nets at the ECO route's markers routed again
+$(TOP_BUILD)/fix/fix.odb: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/fix.tcl
 	mkdir -p $(@D)
-	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/grid.tcl > $(@D)/grid.log 2>&1 \
+	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/fix.tcl > $(@D)/fix.log 2>&1 \
+	  || { tail -20 $(@D)/fix.log; exit 1; }
+
+# the upper power mesh drawn again on the routed top, with wider M8 and M9 straps; no signal is routed there
+# TOP_GRID_FROM = fix takes the hold ECO's route; route, the default, the detailed route before it, because the
+# ECO's route missed setup by 1.2 ns where hold buffers were legalized far from their nets (Top routing, Hold ECO)
+TOP_GRID_FROM ?= route
+$(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/$(TOP_GRID_FROM)/$(TOP_GRID_FROM).odb flow/vmem_top/grid.tcl
+	mkdir -p $(@D)
+	$(top_backend_env) GRID_FROM=$(TOP_GRID_FROM) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/grid.tcl > $(@D)/grid.log 2>&1 \
 	  || { tail -20 $(@D)/grid.log; exit 1; }
 
 # the slice's layout is merged when it exists, else its cell stays empty and the stream-out fails
@@ -51,8 +60,9 @@ $(TOP_GDS) $(TOP_FINAL) &: $(TOP_BUILD)/grid/grid.odb flow/vmem_top/finish.tcl f
 	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-.PHONY: cts-top route-top eco-top grid-top gds-top
+.PHONY: cts-top route-top eco-top fix-top grid-top gds-top
 eco-top: $(TOP_BUILD)/eco/eco.odb
+fix-top: $(TOP_BUILD)/fix/fix.odb
 grid-top: $(TOP_BUILD)/grid/grid.odb
 cts-top: $(TOP_BUILD)/cts/cts.odb
 route-top: $(TOP_BUILD)/route/route.odb

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] session.tcl]
-# the grid stage's database (the hold ECO with the wider upper mesh), or FINISH_STAGE's (route for the detailed route
+# the grid stage's database (the route with the wider upper mesh), or FINISH_STAGE's (route for the detailed route
 # before the ECO)
 set finish_stage [expr {[info exists ::env(FINISH_STAGE)] ? $::env(FINISH_STAGE) : "grid"}]
 open_stage $finish_stage

@@ -1,12 +1,14 @@
 set build [file normalize $::env(TOP_BUILD)]
 
-# upper power mesh of the routed top, widened after its timing ECO
+# upper power mesh of the routed top, widened after routing
 # sign-off read a static drop of 3.74% on VDD and 3.20% on VSS on the routed top, against 2%, with M8 and M9 straps
 # 1.6 um wide at a 20 um pitch (Top routing, section Static IR drop). M8 and M9 carry no signal (routing layers M2-M7),
 # so their straps are drawn again here without a new placement or route: 1.8 um wide, 1.2 um apart, at a 6 um pitch.
 # The kit allows 2.0 um at most on M8 and M9, and 1.0 um of spacing between wide straps.
 # Every shape below M8 stays as routed: this stage stops if one differs.
-read_db $build/eco/eco.odb
+# GRID_FROM names the routed stage: route, or fix for the hold ECO and its clean-up
+set grid_from [expr {[info exists ::env(GRID_FROM)] ? $::env(GRID_FROM) : "route"}]
+read_db $build/$grid_from/$grid_from.odb
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set upper {M8 M9}
@@ -166,5 +168,5 @@ check_power_grid -net VSS
 
 file mkdir $build/grid
 write_db $build/grid/grid.odb
-# no signal is routed here: the router's markers are the ECO's
-file copy -force $build/eco/drc.rpt $build/grid/drc.rpt
+# no signal is routed here: the router's markers are those of the stage read
+file copy -force $build/$grid_from/drc.rpt $build/grid/drc.rpt

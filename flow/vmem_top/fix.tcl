@@ -1,0 +1,86 @@
+set build [file normalize $::env(TOP_BUILD)]
+
+# routing clean-up after the hold ECO
+# the ECO's detailed route ended its 30 passes with 7 markers, all in the crowded fill pin registers on the west edge
+# (Top routing, section Hold ECO); the wires of every net that a marker names, and of every net on a cell within
+# FIX_REACH um of a marker, are routed again. With no marker this stage writes the ECO's route unchanged.
+read_db $build/eco/eco.odb
+set block [ord::get_db_block]
+set fix_reach [expr {[info exists ::env(FIX_REACH)] ? $::env(FIX_REACH) : 2.0}]
+set_routing_layers -signal M2-M7 -clock M6-M7
+file mkdir $build/fix
+
+# markers of the ECO's router: their nets, cells and boxes
+set nets [dict create]
+set boxes {}
+set markers 0
+set report [open $build/eco/drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match violation* $line]} {
+    incr markers
+  } elseif {[regexp {^\s*srcs: (.*)$} $line -> sources]} {
+    foreach source [split [string trim $sources] " "] {
+      lassign [split $source :] kind name
+      if {$kind eq "net"} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "marker net $name not found" }
+        if {[$net getSigType] in {SIGNAL CLOCK}} { dict set nets $name $net }
+      } elseif {$kind eq "inst"} {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { error "marker cell $name not found" }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+        }
+      } else {
+        error "marker source not understood: $source"
+      }
+    }
+  } elseif {[regexp {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer]} {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  } elseif {[string trim $line] ne ""} {
+    error "marker report line not understood: $line"
+  }
+}
+close $report
+if {[llength $boxes] != $markers} {
+  error "$markers markers but [llength $boxes] boxes in the ECO's marker report"
+}
+puts "fix: $markers markers of the ECO's route"
+
+if {$markers} {
+  # the cells near each marker
+  set dbu [$block getDbUnitsPerMicron]
+  set near 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} continue
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      set reach [expr {round($fix_reach * $dbu)}]
+      if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach || [$cell yMax] < $y0 - $reach
+          || [$cell yMin] > $y1 + $reach} continue
+      incr near
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] $net }
+      }
+      break
+    }
+  }
+  puts "fix: $near cells within $fix_reach um of a marker, [dict size $nets] nets to route again"
+
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_iterations 10 -allow_congestion
+  detailed_route -output_drc $build/fix/drc.rpt -droute_end_iter 30 -verbose 1
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+} else {
+  file copy -force $build/eco/drc.rpt $build/fix/drc.rpt
+}
+write_db $build/fix/fix.odb
