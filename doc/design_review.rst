@@ -54,7 +54,7 @@ The implementation plan was reviewed against the block implementation specificat
      - moderate
      - ``xin_data`` is the one unregistered slice input, with a budget in the slice constraints set by the longest link.
      - flat timing run across the hierarchy (make flat-timing)
-     - on the placed levels with ideal clocks, the exchange links have at least +195 ps of setup at SS (4 to 3) and +133 ps of hold at FF; on the globally routed top with the final slice the links have at least +203 ps of setup at SS and +71 ps of hold at FF, while other paths across the levels miss (signoff/pending); not yet run on final databases of both levels
+     - on the final databases of both levels with extracted parasitics (top of commit 5ee13b2), the eight exchange links have at least +188 ps of setup at SS (0 to 7) and +72 ps of hold at FF; other paths across the levels miss (read data out of the slices -44 ps setup at SS, hold into the slices -26 ps at FF), listed in signoff/pending
    * - 8
      - From the fill position register at the band's west end to slice 3, then the bank subtraction, decode and a 32:1 multiplexer inside the slice, the path took about 950 ps at SS in LVT.
      - moderate
@@ -66,7 +66,7 @@ The implementation plan was reviewed against the block implementation specificat
      - moderate
      - The SRAM clock is gated by the bank's access inside ``vmem_sram``, and both grids are sized for the Liberty figure plus 1.5 mW.
      - sign-off power and ir checks at both levels
-     - slice: 33.1 mW on the workload at TT, drop 0.73% on VDD and 0.86% on VSS against 1%; top not yet run
+     - slice: 33.1 mW on the workload at TT, drop 0.73% on VDD and 0.86% on VSS against 1%; top (commit 5ee13b2, with the wider M8 and M9 mesh): 296.8 mW, drop 0.76% on VDD and 0.83% on VSS against 2%
    * - 10
      - The top's own logic has about 6,500 flip-flops, 2,048 8:1 multiplexers in ROT2, 1,024 in ALIGN and the fill rotate, so about 26,000 cells against an estimate of 16,000.
      - moderate

@@ -193,3 +193,25 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      -
      -
      - top_route.rst
+   * - 929ca4e (route of 2cd3de3)
+     - vmem_top
+     - hold ECO, fifth version, to the end of its detailed route; not used
+     - -1,201.8 (finish stage's own extraction)
+     - -10,906.9
+     - +6.2 (SS)
+     - 0
+     - 7 router markers after 30 passes
+     - 72,591 with slices
+     -
+     - top_route.rst
+   * - 5ee13b2 (route of 2cd3de3, grid stage, finish)
+     - vmem_top
+     - wider M8 and M9 mesh, GDS, sign-off run
+     - -56.7
+     - -2,440
+     - -4.0 (FF)
+     - 0
+     - 0 router markers
+     - 72,314 with slices
+     - 49,742 synthesized
+     - top_route.rst

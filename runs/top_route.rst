@@ -144,6 +144,18 @@ Flat timing on the routed top before the ECO, with the extracted parasitics of b
 
 The project's other checks on that database: the scan shift simulation passes through all nine chains, each of chains 0 to 7 with its slice's netlist (2,232 or 2,233 flops); check_floorplan passes (outline, macros, pins, signals on M7 and below, and the chains through the slices) once its routing item read wires through their encoding, since the wire method that it called exists only for databases without routing; check_targets passes the derates, transition limits, SLVT share (0.7%) and channels, and fails the clock trunk share: 94.2% of 4,942.6 um on M6 and M7 (M4 112.2, M5 106.6, M2 and M3 69.0 um), against 95%. The finish stage's own count, which leaves out the nets into the slices' clock pins, gave 95.1%.
 
+Static IR drop
+--------------
+
+The sign-off run before the ECO, fed every 40 um on each M9 strap, put the worst drop at the slices. Its voltage file gave 26 mV at ``u_slice_2`` (186.8, 60.7), about the middle of the lower slices, and 19 to 21 mV at the upper row's, against 4 to 17 mV among the top's own cells. Sign-off counts each slice with the 33.0 mW of its own run, drawn through the slice's supply pins, which are M7 straps 0.544 um wide; from there the current reaches the top's M8 straps of its rail, 1.6 um wide at a 20 um pitch, so up to 10 um along a strap. The largest current in one segment was 6.58 mA.
+
+The M8 and M9 straps carry no signal, so the grid stage (``grid.tcl``, commit 929ca4e) draws them again on the routed top: 1.8 um wide, 1.2 um apart, at a 6 um pitch per rail (the kit allows 2.0 um at most, and 1.0 um of spacing between wide straps), with the via arrays to M7 and between M8 and M9. pdngen then trims the top's M7 straps to other ends, so the stage puts the routed M7 straps back, takes out the 54 via arrays onto M8 that no routed M7 strap or slice pin holds, and stops if any supply shape below M8 differs from the route's. On a copy of the stage that leaves the routed M7 straps out, it stops as it should::
+
+    grid: 120060 shapes below M8 as routed, 119998 now
+    Error: grid_bad.tcl, 156 the supply shapes below M8 changed
+
+An exploratory OpenROAD analysis of the project's own, not committed (33 mW in each slice, the top's 33 mW spread over its cells by area, the same feed points), read 3.18% on VDD with the old mesh and 0.75% with the new one. The sign-off run of commit 5ee13b2 (below) reads 0.76% on VDD and 0.83% on VSS, within the top's 2%. With the slice's own drop added (0.73% on VDD, 0.86% on VSS) that is 1.49% and 1.69%, within the specification's 3%.
+
 Hold ECO
 --------
 
@@ -158,5 +170,45 @@ Three versions of the stage failed in detailed routing. The first legalized the 
 
     [ERROR DRT-1231] Pin u_config.response_data\[15\]$_SDFFE_PN0P_/SE does not have access point
 
-That pin lies beside a new buffer, on a net that no change touched. The fifth version also routes again the nets of every cell within 1 um of a new or changed one in its row (30,189 nets in all). It passed the point where the fourth had stopped, and its passes went 54,996, 6,307 and 3,967 violations; it was still routing when the session's work was committed, so the ECO has no database, GDS or sign-off run yet. Its repair ended with setup at +0.0 ps and hold at +3.0 ps against the views with the slice margin, before routing, on extracted parasitics for the old nets and none for the new ones (EST-0027), so these figures are estimates.
+That pin lies beside a new buffer, on a net that no change touched. The fifth version also routes again the nets of every cell within 1 um of a new or changed one in its row (30,189 nets in all, 6,661 cells new or changed and 14,057 neighbours). Its repair ended with setup at +0.0 ps and hold at +3.0 ps against the views with the slice margin, before routing, on extracted parasitics for the old nets and none for the new ones (EST-0027). Run to the end (commit 929ca4e, 30 passes allowed), its detailed route took 2 hours 14 minutes on 14 threads (peak 27.0 GB) and left 7 markers, all among the fill pin registers at the west edge (x = 5.7 to 6.5 um, y = 182 to 190 um)::
 
+    0:54996 1:6307 2:3967 3:1736 4:1377 5:1007 6:877 7:808 8:641 9:517 10:416 11:306 12:194 13:136
+    14:108 15:107 16:95 17:781 18:153 19:77 20:36 21:30 22:15 23:14 24:14 25:14 26:14 27:10 28:10 29:7 30:7
+
+The finish stage on that database (with the new upper mesh, run by hand outside the build folder) read it on its own extraction at SS::
+
+    router markers: 7
+    worst slack max -1201.8
+    worst slack min 6.2
+    tns max -10906.9
+     1   99.0  813.4  492.8 1332.7 ^ fill_data[203] (in)
+     1   80.3  670.2  372.6 1705.3 ^ hold55586/Y (BUFx2_ASAP7_75t_R)
+
+``hold55586`` stands 9 um from the ``fill_data[203]`` pin, yet the net between them carries 99 fF, and the worst slews (up to 1,130 ps over the 120 ps limit) are at the inputs of new hold and repair buffers. That points to long detours of the re-routed nets at the crowded west edge, from the incremental global route that was held to ten congestion iterations with congestion allowed, while the repair before it had timed those nets without wires. The wire lengths themselves were not read. The ECO's route is therefore not used: the top's chain takes the detailed route before the ECO (``TOP_GRID_FROM = route``), and ``TOP_GRID_FROM = fix`` keeps the ECO and a clean-up stage (``fix.tcl``) that routes again the nets at each marker and of every cell within 2 um of one. The clean-up was started on the ECO's route (625 nets) and went 2,841, 802, 661, 434, 319 and 286 violations in six passes before it was stopped, once the ECO's timing was known.
+
+The next version of the ECO has to keep the new buffers' nets short: repair after the incremental global route on its own parasitics, or hold repair at the west edge with the delay cells near the pins, before the route is judged.
+
+Sign-off with the wider mesh
+----------------------------
+
+The detailed route of commit 2cd3de3 went through the grid stage and the finish stage (commit 5ee13b2; no router marker, 95.1% of the finish stage's trunk count on M6 and M7, setup -56.7 ps at SS on the finish stage's own extraction) and a full ``signoff run signoff/vmem_top.toml -j 12 --record`` (31 minutes). Of its checks 27 passed, among them ir, routing, drc (the deck on 211 of the die's 1,054 windows), lvs, power (296.8 mW), grid, bench, gatesim, coverage, mutants, equiv, rtl, structure, crossings, clocks, sdc, constrained and exceptions; the record check wrote the top's first 16 figures to runs/signoff.csv. It failed::
+
+    fail setup/func/SS: -0.056727 ns (at least 0), u_slice_0/rd_data[94] to u_output.g_lane[50].choice[30]$_DFF_P_/D; 158 of 18888 endpoints miss, by 2.44 ns in all
+    fail hold/func/FF: -0.003995 ns (at least 0), u_fill.pin_data[974]$_DFF_P_/QN to u_fill.pin_data[982]$_DFF_P_/SI; 53 of 18882 endpoints miss, by 0.04819 ns in all
+    fail hold/shift/FF: (the same)
+    fail slew/func/SS: 944 pins over; worst place43533/A 0.178 ns (at most 0.12), output46362/A 0.171 ns (at most 0.12)
+    fail slew/func/TT: 65 pins over; worst output46362/A 0.1658 ns (at most 0.12), u_slice_4/fill_data[184] 0.1539 ns (at most 0.12)
+    fail slew/func/FF: 63 pins over; worst output46362/A 0.1635 ns (at most 0.12), output45334/A 0.1502 ns (at most 0.12)
+    (and slew in shift mode, the same)
+
+These misses are listed in signoff/pending under the sign-off run's own keys. While the run went on, a ``make own-checks`` remade the grid and finish stages, because their scripts had been committed after the stages ran; the remade database and DEF equal the copies that sign-off took at its start, byte for byte.
+
+The project's own checks on the same final databases, with sign-off's extracted parasitics of both levels (``make own-checks`` with the variables of ``make signoff``): the scan shift passes through the slice's chain and all nine chains of the top; the four-state simulation passes; check_floorplan passes; check_targets passes the derates, transition limits, SLVT share (0.7%) and channels (8.02 um) and fails the clock trunk share (94.2% at the top, 87.2% in the slice). Flat timing::
+
+    FAIL setup: worst slack -0.044 ns, total negative slack -1.217 ns          (slow)
+    FAIL boundary: read data out of the slices, max slack -0.044 ns at u_output.g_lane[50].choice[30]$_DFF_P_/D
+    FAIL hold: worst slack -0.026 ns, total negative slack -0.989 ns           (fast)
+         hold       clk      -0.026 ns at u_slice_4/in_border[3]$_DFF_P_/SI
+    FAIL boundary: access bundle into the slices, min slack -0.017 ns at u_slice_0/in_fill[164]$_DFF_P_/D
+
+The eight exchange links pass, with at least +188 ps of setup at SS (0 to 7) and +72 ps of hold at FF (6 to 5).

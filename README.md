@@ -4,11 +4,11 @@ Hendaye-VMEM is the 2D vector memory of a vision DSP. It holds two tiles of 128 
 
 ![top after detailed routing: eight slices in two rows about the band of top logic, with the fill pins on the west edge and the read pins on the east](runs/vmem_top_route.png)
 
-The design is **not signed off**. The slice's sign-off run passes every check (SIGNOFF PASS, 28 checks, rebuilt from a clean build folder with the slice scripts of commit 35ca6c6), but the slice misses the project's own clock trunk target. The top is routed with no router marker and streamed to GDS, and its first sign-off run (on the route before its ECO) passes 21 checks, among them routing, DRC, LVS, bench and gate-level simulation, while setup, slew and IR drop fail. The timing ECO for those misses had not finished routing when these figures were taken. What is open is listed in signoff/pending and below.
+The design is **not signed off**. The slice's sign-off run passes every check (SIGNOFF PASS, 28 checks, rebuilt from a clean build folder with the slice scripts of commit 35ca6c6), but the slice misses the project's own clock trunk target. The top is routed with no router marker, its M8 and M9 mesh drawn again wider after routing, and streamed to GDS; its sign-off run of commit 5ee13b2 passes 27 checks, among them IR drop, routing, DRC, LVS, power, bench and gate-level simulation, and fails slack (setup at SS, hold at FF) and electrical (slew). A hold and setup ECO was run to the end, but its route missed setup by 1.2 ns and is not used. What is open is listed in signoff/pending and below.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; the slice's are from its sign-off run of that rebuild, whose figures equal those recorded at commit 0c09288, the top's from the sign-off run of commit c2ccc4e on the route of commit 2cd3de3 (runs/top_route.rst).
+Figures come from the runs named in the last column; the slice's are from its sign-off run of that rebuild, whose figures equal those recorded at commit 0c09288, the top's from the sign-off run of commit 5ee13b2 on the route of commit 2cd3de3 with the grid stage's wider mesh (runs/top_route.rst), recorded in runs/signoff.csv.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -22,15 +22,15 @@ Figures come from the runs named in the last column; the slice's are from its si
 | Slice DRC and LVS | clean | clean | runs/slice_eco.rst |
 | Slice power, workload at TT | grid sized for it | 33.0 mW | runs/slice_eco.rst |
 | Slice clock trunk on M5-M6 | at least 95% | 87.2% | own check check-targets-slice on the final slice |
-| SLVT share | at most 32% | slice 9.9%, top 0.7% | own check check-targets on the final slice and the routed top before its ECO |
-| Top sign-off | SIGNOFF PASS | FAIL: 21 checks pass, setup, slew and IR drop fail | runs/top_route.rst, sign-off before the ECO |
-| Top setup at SS | 0 ps or better | -55.7 ps (152 endpoints) | runs/top_route.rst |
-| Top hold at FF | 0 ps or better | -4.4 ps (56 endpoints) | runs/top_route.rst |
-| Top slew | 120 ps data | 947 pins over, worst 182 ps | runs/top_route.rst |
-| Top static IR drop | 2% of the 3% budget | 3.74% VDD, 3.20% VSS, fed every 40 um on M9 | runs/top_route.rst |
-| Top detailed routing, DRC, LVS | clean | no router marker, DRC and LVS pass | runs/top_route.rst |
-| Top clock trunk on M6-M7 | at least 95% | 94.2% of 4,943 um | own check check-targets-top on the routed top before its ECO |
-| Top power, workload at TT | grid sized for it | 296.8 mW | top sign-off run |
+| SLVT share | at most 32% | slice 9.9%, top 0.7% | own check check-targets on the final slice and the final top of commit 5ee13b2 |
+| Top sign-off | SIGNOFF PASS | FAIL: 27 checks pass, slack and electrical fail | runs/top_route.rst, top sign-off run of 5ee13b2 |
+| Top setup at SS | 0 ps or better | -56.7 ps (158 endpoints) | runs/top_route.rst |
+| Top hold at FF | 0 ps or better | -4.0 ps (53 endpoints, scan shift paths) | runs/top_route.rst |
+| Top slew | 120 ps data | 944 pins over at SS, worst 178 ps | runs/top_route.rst |
+| Top static IR drop | 2% of the 3% budget | 0.76% VDD, 0.83% VSS, fed every 40 um on each M9 strap | runs/top_route.rst |
+| Top detailed routing, DRC, LVS | clean | no router marker; DRC (the deck on 211 of the die's 1,054 windows) and LVS pass | runs/top_route.rst, top sign-off run of 5ee13b2 |
+| Top clock trunk on M6-M7 | at least 95% | 94.2% of 4,943 um | own check check-targets-top on the final top of commit 5ee13b2 |
+| Top power, workload at TT | grid sized for it | 296.8 mW | top sign-off run of 5ee13b2 |
 | Die outline | taller than wide | 304.128 x 331.830 um | check_floorplan on the placed top |
 | Slice starting utilization | 52% | 52.0% | runs/slice_place.rst |
 | Channels between slices | at most 12 um | 8.02 um | runs/top_place.rst |
@@ -45,15 +45,13 @@ Closed:
 - the reference model and the self-checking testbench, whose twelve runs pass, with 100% line and branch coverage, every drawn mutant of the top caught, and gate-level simulation passing at both levels;
 - the constraints of both levels in both modes;
 - the slice from synthesis to GDS, views and a timing ECO, with a sign-off run that passes every check (runs/slice_eco.rst);
-- the top through placement, its clock tree, a global route without overflow and a detailed route with no router marker, streamed to GDS with the slices merged;
-- the project's own checks (scan shift, four-state simulation, flat timing, targets, floorplan and outline), each seen to fail on a bad input; on the routed top before its ECO the scan shift passes through all nine chains, with each slice's netlist in its chain.
+- the top through placement, its clock tree, a global route without overflow and a detailed route with no router marker, its M8 and M9 mesh drawn again at 1.8 um and a 6 um pitch per rail (grid stage), streamed to GDS with the slices merged; its sign-off run (commit 5ee13b2) passes 27 checks, static IR drop among them (0.76% on VDD and 0.83% on VSS against 2%);
+- the project's own checks (scan shift, four-state simulation, flat timing, targets, floorplan and outline), each seen to fail on a bad input; on the final top of commit 5ee13b2 the scan shift passes through all nine chains, with each slice's netlist in its chain, and check_floorplan passes.
 
 Open:
-- the top's setup (-55.7 ps), hold (-4.4 ps) and slew (947 pins) on extracted parasitics, which the ECO stage is written to repair; its detailed routing has not yet finished, so it has no sign-off run (runs/top_route.rst);
-- the top's static IR drop (3.74% against 2%), which needs wider M8 and M9 straps and a new top run from the power grid stage;
+- the top's setup (-56.7 ps at SS, 158 endpoints on the read data out of the slices), hold (-4.0 ps at FF, 53 scan shift endpoints) and slew (944 pins over at SS) on extracted parasitics. The hold and setup ECO stage (`flow/vmem_top/eco.tcl`) ran to the end of its detailed route with 7 markers, and its route read -1.2 ns of setup where re-routed nets at the west edge carry far more capacitance than their length would give; it is parked (`TOP_GRID_FROM=fix` takes it), and the top's chain takes the route before it (runs/top_route.rst, section Hold ECO);
 - the clock trunk shares, 87.2% on M5-M6 in the slice and 94.2% on M6-M7 at the top, against 95%, which need both levels routed again;
-- flat timing on the routed top, which passes the exchange links and misses setup by 42 ps at SS on the read data out of the slices and hold by up to 26 ps at FF into them, because the slice views read hold at the slices' inputs up to 46 ps better at FF (77 ps at SS) than flat timing does; the ECO adds that margin;
-- runs/signoff.csv holds no figures of the top yet, since no top run was recorded.
+- flat timing on the final top, which passes the exchange links (at least +188 ps of setup at SS and +72 ps of hold at FF) and misses setup by 44 ps at SS on the read data out of the slices and hold by up to 26 ps at FF into them, because the slice views read hold at the slices' inputs up to 46 ps better at FF than flat timing does.
 
 ## Tools
 
