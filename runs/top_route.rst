@@ -184,7 +184,7 @@ The finish stage on that database (with the new upper mesh, run by hand outside 
      1   99.0  813.4  492.8 1332.7 ^ fill_data[203] (in)
      1   80.3  670.2  372.6 1705.3 ^ hold55586/Y (BUFx2_ASAP7_75t_R)
 
-``hold55586`` stands 9 um from the ``fill_data[203]`` pin, yet the net between them carries 99 fF, and the worst slews (up to 1,130 ps over the 120 ps limit) are at the inputs of new hold and repair buffers. That points to long detours of the re-routed nets at the crowded west edge, from the incremental global route that was held to ten congestion iterations with congestion allowed, while the repair before it had timed those nets without wires. The wire lengths themselves were not read. The ECO's route is therefore not used: the top's chain takes the detailed route before the ECO (``TOP_GRID_FROM = route``), and ``TOP_GRID_FROM = fix`` keeps the ECO and a clean-up stage (``fix.tcl``) that routes again the nets at each marker and of every cell within 2 um of one. The clean-up was started on the ECO's route (625 nets) and went 2,841, 802, 661, 434, 319 and 286 violations in six passes before it was stopped, once the ECO's timing was known.
+``hold55586`` stands 9 um from the ``fill_data[203]`` pin, yet the net between them carries 99 fF, and the worst slews (up to 1,130 ps over the 120 ps limit) are at the inputs of new hold and repair buffers. ``report_wire_length -detailed_route`` on that database gives the two nets of ``hold55586`` 430 and 434 um of wire, nearly all on M6 and M7 (``fill_data[203]``: M5 19.8, M6 139.4, M7 270.2 um), for pins about 9 um apart. The incremental global route, resistance-aware and held to ten congestion iterations with congestion allowed, sent these re-routed nets of the crowded west edge up to M6 and M7 and round long detours, while the repair before it had timed them without wires. The ECO's route is therefore not used: the top's chain takes the detailed route before the ECO (``TOP_GRID_FROM = route``), and ``TOP_GRID_FROM = fix`` keeps the ECO and a clean-up stage (``fix.tcl``) that routes again the nets at each marker and of every cell within 2 um of one. The clean-up was started on the ECO's route (625 nets) and went 2,841, 802, 661, 434, 319 and 286 violations in six passes before it was stopped, once the ECO's timing was known.
 
 The next version of the ECO has to keep the new buffers' nets short: repair after the incremental global route on its own parasitics, or hold repair at the west edge with the delay cells near the pins, before the route is judged.
 

@@ -49,7 +49,7 @@ Closed:
 - the project's own checks (scan shift, four-state simulation, flat timing, targets, floorplan and outline), each seen to fail on a bad input; on the final top of commit 5ee13b2 the scan shift passes through all nine chains, with each slice's netlist in its chain, and check_floorplan passes.
 
 Open:
-- the top's setup (-56.7 ps at SS, 158 endpoints on the read data out of the slices), hold (-4.0 ps at FF, 53 scan shift endpoints) and slew (944 pins over at SS) on extracted parasitics. The hold and setup ECO stage (`flow/vmem_top/eco.tcl`) ran to the end of its detailed route with 7 markers, and its route read -1.2 ns of setup where re-routed nets at the west edge carry far more capacitance than their length would give; it is parked (`TOP_GRID_FROM=fix` takes it), and the top's chain takes the route before it (runs/top_route.rst, section Hold ECO);
+- the top's setup (-56.7 ps at SS, 158 endpoints on the read data out of the slices), hold (-4.0 ps at FF, 53 scan shift endpoints) and slew (944 pins over at SS) on extracted parasitics. The hold and setup ECO stage (`flow/vmem_top/eco.tcl`) ran to the end of its detailed route with 7 markers, and its route read -1.2 ns of setup where the incremental route sent re-routed nets at the west edge round detours of over 400 um on M6 and M7; it is parked (`TOP_GRID_FROM=fix` takes it), and the top's chain takes the route before it (runs/top_route.rst, section Hold ECO);
 - the clock trunk shares, 87.2% on M5-M6 in the slice and 94.2% on M6-M7 at the top, against 95%, which need both levels routed again;
 - flat timing on the final top, which passes the exchange links (at least +188 ps of setup at SS and +72 ps of hold at FF) and misses setup by 44 ps at SS on the read data out of the slices and hold by up to 26 ps at FF into them, because the slice views read hold at the slices' inputs up to 46 ps better at FF than flat timing does.
 
