@@ -201,7 +201,7 @@ The detailed route of commit 2cd3de3 went through the grid stage and the finish 
     fail slew/func/FF: 63 pins over; worst output46362/A 0.1635 ns (at most 0.12), output45334/A 0.1502 ns (at most 0.12)
     (and slew in shift mode, the same)
 
-These misses are listed in signoff/pending under the sign-off run's own keys. While the run went on, a ``make own-checks`` remade the grid and finish stages, because their scripts had been committed after the stages ran; the remade database and DEF equal the copies that sign-off took at its start, byte for byte.
+These misses are listed in signoff/pending under the sign-off run's own keys; a run of slack and electrical alone on the same database (``--only slack,electrical``) then reads both as open, with the same figures. While the run went on, a ``make own-checks`` remade the grid and finish stages, because their scripts had been committed after the stages ran; the remade database and DEF equal the copies that sign-off took at its start, byte for byte.
 
 The project's own checks on the same final databases, with sign-off's extracted parasitics of both levels (``make own-checks`` with the variables of ``make signoff``): the scan shift passes through the slice's chain and all nine chains of the top; the four-state simulation passes; check_floorplan passes; check_targets passes the derates, transition limits, SLVT share (0.7%) and channels (8.02 um) and fails the clock trunk share (94.2% at the top, 87.2% in the slice). Flat timing::
 
