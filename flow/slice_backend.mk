@@ -29,7 +29,8 @@ $(SLICE_GDS) $(SLICE_FINAL) &: $(SLICE_BUILD)/eco/eco.odb flow/vmem_slice/finish
 # these explicit rules take over from the placement-based pattern rule in flow.mk
 SLICE_LIBS := $(foreach role,slow typical fast,$(SLICE_BUILD)/abstract/vmem_slice_$(role).lib)
 
-$(SLICE_LIBS): $(SLICE_BUILD)/abstract/vmem_slice_%.lib: $(SLICE_FINAL) flow/vmem_slice/views.tcl flow/vmem_slice/session.tcl $(SLICE_SCRIPTS)
+$(SLICE_LIBS): $(SLICE_BUILD)/abstract/vmem_slice_%.lib: $(SLICE_FINAL) flow/vmem_slice/views.tcl flow/vmem_slice/session.tcl \
+  flow/input_checks.tcl $(SLICE_SCRIPTS)
 	mkdir -p $(@D)
 	$(slice_env) FLOW_ROLE=$* VIEWS_SOURCE=$(SLICE_FINAL) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_slice/views.tcl \
 	  > $(SLICE_BUILD)/views_$*.log 2>&1 || { tail -20 $(SLICE_BUILD)/views_$*.log; exit 1; }

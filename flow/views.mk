@@ -28,7 +28,7 @@ views: $(TOP_VIEW_FILES) $(SLICE_VIEW_FILES)
 # the parasitics and, at the slow corner, the abstract come from the same session, and are touched after it so that
 # they do not read as older than the model
 $(TOP_VIEW_LIBS): $(TOP_VIEWS)/vmem_top_%.lib: $(TOP_FINAL) $(SLICE_BUILD)/abstract/vmem_slice_%.lib \
-  flow/vmem_top/views.tcl flow/vmem_top/session.tcl $(TOP_SCRIPTS)
+  flow/vmem_top/views.tcl flow/vmem_top/session.tcl flow/input_checks.tcl $(TOP_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $@ $(@D)/vmem_top_$*.spef $(if $(filter slow,$*),$(@D)/vmem_top.lef)
 	$(call views_env,$*) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/views.tcl > $(@D)/views_$*.log 2>&1 \

@@ -94,60 +94,11 @@ set_input_transition 40 [get_ports clk]
 write_timing_model -library_name vmem_slice_$corner_role -cell_name vmem_slice $model
 
 # setup and hold at the inputs, derated and by transition
-# write_timing_model sets every timing derate aside while it times the slice, and writes each setup and hold
-# constraint as one number for an input transition of 0, so the views read hold at the slice inputs up to 44 ps better
-# at FF than flat timing did. Each constraint is timed again here with the derates, by the model's own formula
-# (capture clock latency, data delay from the input, the register's check), at every pair of the clock and data
-# transitions below, and that table replaces the model's number. The delays to the outputs stay underated, since the
-# top derates the slice's arcs as it does its own cells.
+# the model alone read hold at the slice inputs up to 44 ps better at FF than flat timing did
+source [file join $flow_dir .. input_checks.tcl]
 set clock_slews {20 40 60}
 set data_slews {0 40 80 120}
-
-proc check_margin {end} {
-  set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-  if {[$end min_max] eq "max"} {
-    return [expr {$data - [$end target_clk_delay] + [$end margin]}]
-  }
-  return [expr {[$end target_clk_delay] - $data + [$end margin]}]
-}
-
-# the largest margin of each input, check and data edge, as the model takes it
-proc input_margins {} {
-  set found {}
-  foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    foreach edge {rise fall} {
-      foreach side {min max} {
-        foreach end [find_timing_paths -path_delay $side -${edge}_from $port -group_path_count 100000 -endpoint_path_count 1] {
-          if {![$end is_check]} continue
-          set key [list $name [$end check_role]_rising $edge]
-          set margin [check_margin $end]
-          if {![dict exists $found $key] || $margin > [dict get $found $key]} {
-            dict set found $key $margin
-          }
-        }
-      }
-    }
-  }
-  return $found
-}
-
-set tables {}
-foreach clock_slew $clock_slews {
-  set_input_transition $clock_slew [get_ports clk]
-  foreach data_slew $data_slews {
-    set_input_transition $data_slew [all_inputs -no_clocks]
-    dict for {key margin} [input_margins] {
-      dict lappend tables $key [format %.5f [sta::time_sta_ui $margin]]
-    }
-  }
-}
-set points [expr {[llength $clock_slews] * [llength $data_slews]}]
-dict for {key values} $tables {
-  if {[llength $values] != $points} {
-    error "[join $key] timed at [llength $values] of $points transitions"
-  }
-}
+set tables [input_check_tables [get_ports clk] $clock_slews $data_slews]
 
 # the exchange inputs: the model's arcs against the exchange outputs' own timing (see above the model)
 # the model's arcs at the first and third load of its table
@@ -195,66 +146,13 @@ foreach {label extra} [list hold $hold_extra setup $setup_extra] {
     [format %.1f [tcl::mathfunc::max {*}$values]] ps over [llength $values] bits"
 }
 foreach key [dict keys $tables] {
-  lassign $key pin type edge
+  lassign $key pin related type edge
   if {![dict exists $hold_extra $pin]} continue
   set extra [dict get [expr {$type eq "hold_rising" ? $hold_extra : $setup_extra}] $pin]
   dict set tables $key [lmap value [dict get $tables $key] {format %.5f [expr {$value + $extra}]}]
 }
 
-# every check of the model rewritten exactly once, with a template of its own
-proc axis {values} {
-  return [join [lmap value $values {format %.5f $value}] ", "]
-}
-set template vmem_slice_check
-set stream [open $model]
-set lines [split [read $stream] \n]
-close $stream
-set written 0
-set pin ""
-set type ""
-set key ""
-set patched {}
-foreach line $lines {
-  if {$template ne "" && [regexp {^  (lu_table_template|type|cell) ?\(} $line]} {
-    lappend patched "  lu_table_template($template) \{" "    variable_1 : related_pin_transition;" \
-      "    variable_2 : constrained_pin_transition;" "    index_1(\"[axis $clock_slews]\");" \
-      "    index_2(\"[axis $data_slews]\");" "  \}"
-    set template ""
-  }
-  if {[regexp {^\s*pin\("(.*)"\)} $line -> name]} {
-    set pin $name
-  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> name]} {
-    set type $name
-  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent edge]} {
-    set key [list $pin $type $edge]
-    if {![dict exists $tables $key]} {
-      error "$model: no derated $type $edge constraint for $pin"
-    }
-    set line "$indent${edge}_constraint(vmem_slice_check) \{"
-    lappend patched $line "$indent  index_1(\"[axis $clock_slews]\");" "$indent  index_2(\"[axis $data_slews]\");"
-    continue
-  } elseif {$key ne "" && [regexp {^(\s*)values\("[^"]*"\);$} $line -> indent]} {
-    set rows {}
-    set values [dict get $tables $key]
-    for {set row 0} {$row < [llength $clock_slews]} {incr row} {
-      set first [expr {$row * [llength $data_slews]}]
-      lappend rows "\"[join [lrange $values $first [expr {$first + [llength $data_slews] - 1}]] ", "]\""
-    }
-    set line "${indent}values([join $rows ", "]);"
-    dict unset tables $key
-    set key ""
-    incr written
-  }
-  lappend patched $line
-}
-if {[dict size $tables] || $written == 0} {
-  error "$model: $written constraints rewritten, [dict size $tables] timed ones found no place"
-}
-set stream [open $model.tmp w]
-puts -nonewline $stream [join $patched \n]
-close $stream
-file rename -force $model.tmp $model
-puts "derated setup and hold: $written constraints at the inputs, each at $points transitions"
+rewrite_input_checks $model $tables vmem_slice_check $clock_slews $data_slews
 
 if {$corner_role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/vmem_slice.lef

@@ -35,7 +35,16 @@ report_tns -digits 1
 # constraints' port loads; the parasitics are read again first (the slice's output arcs came out 14 ps late at SS
 # without this, Slice timing model)
 read_spef $out/vmem_top_$corner_role.spef
-write_timing_model -library_name vmem_top_$corner_role -cell_name vmem_top $out/vmem_top_$corner_role.lib
+set model $out/vmem_top_$corner_role.lib
+write_timing_model -library_name vmem_top_$corner_role -cell_name vmem_top $model
+
+# setup and hold at the inputs, derated and by transition
+source [file join $flow_dir .. input_checks.tcl]
+set clock_slews {20 40 60}
+set data_slews {0 40 80 120}
+set tables [input_check_tables [get_ports {clk pclk}] $clock_slews $data_slews]
+rewrite_input_checks $model $tables vmem_top_check $clock_slews $data_slews
+
 if {$corner_role eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/vmem_top.lef
 }
