@@ -39,8 +39,12 @@ $(TOP_BUILD)/repair/placed.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/
 	  || { tail -20 $(@D)/repair.log; exit 1; }
 
 # its detailed route, started again at most twice with the cells that the router found without pin access
+# REPAIR_ROUTE_CELLS names cells whose nets are routed again from the first session: in runs 3 to 6 of Top slew repair
+# on the routed database (11 and 12 threads) the first session stopped in its third pass at the first register's SI
+# pin, and in run 9 (14 threads) at the second's D pin; a session started with their neighbourhood routed again passed
+REPAIR_ROUTE_CELLS ?= u_fill.g_entry[0].data[896]$$_DFF_P_ u_output.rd_data[975]$$_SDFF_PN0_
 $(TOP_BUILD)/repair/repair.odb: $(TOP_BUILD)/repair/placed.odb flow/vmem_top/repair_route.tcl
-	cells=""; \
+	cells='$(REPAIR_ROUTE_CELLS)'; \
 	for attempt in 1 2 3; do \
 	  $(top_backend_env) REPAIR_REROUTE_CELLS="$$cells" $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) \
 	    flow/vmem_top/repair_route.tcl > $(@D)/route_$$attempt.log 2>&1 && exit 0; \
@@ -67,10 +71,10 @@ $(TOP_BUILD)/fix/fix.odb: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/fix.tcl
 	  || { tail -20 $(@D)/fix.log; exit 1; }
 
 # the upper power mesh drawn again on the routed top, with wider M8 and M9 straps; no signal is routed there
-# TOP_GRID_FROM names the routed stage: route, the default, the detailed route; repair the slew repair, whose detailed
-# route has not yet ended without markers (Top slew repair on the routed database); fix the hold ECO's route, which
-# missed setup by 1.2 ns where hold buffers were legalized far from their nets (Top routing, Hold ECO)
-TOP_GRID_FROM ?= route
+# TOP_GRID_FROM names the routed stage: repair, the default, the slew repair on the routed top (Top slew repair on the
+# routed database); route the detailed route without it; fix the hold ECO's route, which missed setup by 1.2 ns where
+# hold buffers were legalized far from their nets (Top routing, Hold ECO)
+TOP_GRID_FROM ?= repair
 $(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/$(TOP_GRID_FROM)/$(TOP_GRID_FROM).odb flow/vmem_top/grid.tcl
 	mkdir -p $(@D)
 	$(top_backend_env) GRID_FROM=$(TOP_GRID_FROM) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/grid.tcl > $(@D)/grid.log 2>&1 \

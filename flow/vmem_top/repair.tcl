@@ -13,8 +13,9 @@ source $platform/liberty_suppressions.tcl
 # the changed nets again. The repair sizes its buffering with the correlation's wire values, which read no better
 # than extraction, and keeps REPAIR_SLEW_MARGIN percent of the limit for the detours of the new wires.
 set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 5}]
-set clock_slew_target [expr {[info exists ::env(REPAIR_CLOCK_SLEW)] ? $::env(REPAIR_CLOCK_SLEW) : 58.0}]
+set clock_slew_target [expr {[info exists ::env(REPAIR_CLOCK_SLEW)] ? $::env(REPAIR_CLOCK_SLEW) : 64.0}]
 set clock_reach [expr {[info exists ::env(REPAIR_CLOCK_REACH)] ? $::env(REPAIR_CLOCK_REACH) : 20.0}]
+set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 3.0}]
 
 # the three corners of sign-off; the kit's FF SIMPLE_RVT file of 211120 is a link to its 250407 view, read once by that name
 define_corners slow typical fast
@@ -130,9 +131,11 @@ puts "repair: $swaps drivers of nets over the slew limit to SLVT"
 
 # clock nets with a register pin over REPAIR_CLOCK_SLEW at any corner: the registers on it that lie farther than
 # REPAIR_CLOCK_REACH um from the net's driver get a leaf buffer at their centre, and the tree's own buffers stay as
-# they are. Where a leaf wire is that long, its resistance sets the slew, and SS reads it only a few ps above TT
-# (74.2 against 70.2 ps on the worst pin of the clean sign-off run); report_check_types leaves clock pins out, so
-# each register's clock pin is read directly.
+# they are. Where a leaf wire is that long, its resistance sets the slew, and SS reads it a few ps above TT, where
+# the 60 ps limit is judged (74.2 against 70.2 ps on the worst pin of the clean sign-off run), so 64 ps at SS stands
+# for the limit. At 58 ps the seventh run of this stage also delayed three u_request.fill_clk leaf nets that were
+# within the limit, and their registers missed hold by up to 12.9 ps at FF. report_check_types leaves clock pins
+# out, so each register's clock pin is read directly.
 set clock_buffers 0
 set nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -179,8 +182,41 @@ foreach net [$block getNets] {
 }
 puts "repair: $clock_buffers clock leaf buffers"
 
+# the weakest buffers left out: in the seventh run, pairs of BUFx2 on the read data from u_slice_7 reached 114 ps
+# of slew and took 158 ps of its worst setup path
+set_dont_use {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7*}
+set buffer_masters [lmap cell [get_lib_cells */BUF*] {get_name $cell}]
 repair_design -slew_margin $slew_margin
 report_state repaired
+
+# hold, ahead of the tune stage's threshold swaps, for the endpoints where they have nothing to swap: after the eighth
+# run of this stage the scan input of u_request.ctl_fill_data[527], fed straight from an LVT register, missed hold
+# by 1.0 ps at FF in sign-off
+unset_dont_use {BUFx2_ASAP7* BUFx3_ASAP7* BUFx4_ASAP7*}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+report_worst_slack -min -digits 1
+
+# the nets on the new buffers have no parasitics until the next extraction (EST-0027), so they are estimated from
+# their placement with the correlated wire values and repaired once more, every other net held as it is, with
+# REPAIR_DETOUR_MARGIN percent of the limit kept for the detours of their route: in the eighth run of this stage the
+# nets into its own buffers came out of the detailed route up to 159 ps at SS
+set detour_margin [expr {[info exists ::env(REPAIR_DETOUR_MARGIN)] ? $::env(REPAIR_DETOUR_MARGIN) : 20}]
+set new_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[dict exists $routed_cells [$inst getName]] || [[$inst getMaster] getName] ni $buffer_masters} continue
+  foreach net [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]]]] {
+    dict set new_nets [get_full_name $net] 1
+  }
+}
+set held {}
+foreach net [get_nets *] {
+  if {![dict exists $new_nets [get_full_name $net]]} { lappend held $net }
+}
+puts "repair: [dict size $new_nets] nets on new buffers estimated and repaired again"
+set_dont_touch $held
+estimate_parasitics -placement
+repair_design -slew_margin $detour_margin
+unset_dont_touch $held
 
 # only new and resized cells are placed, the others locked
 set locked {}

@@ -75,7 +75,7 @@ The project needs the sign-off command `signoff` (on the machine's PATH), which 
 | `make counts` | synthesis cell counts at 64 and 32 lanes |
 | `make place-slice`, `make gds-slice views-slice` | the slice through placement, then through its timing ECO to GDS and its views |
 | `make place-top`, `make gds-top` | the top through placement, from the slice's views, then through routing, the wider upper power mesh, the threshold-voltage swaps and GDS |
-| `make repair-top` | the slew repair stage on the routed top (not yet in the default path; `TOP_GRID_FROM=repair` takes it) |
+| `make repair-top` | the slew, clock slew and hold repair stage on the routed top, in the default path (`TOP_GRID_FROM=route` leaves it out) |
 | `make slice-hold-gap` | the hold and setup that the slice views leave out at every slice input, flat against the views |
 | `make views`, `make clock-wires` | the hand-off views of both levels in build/views/, and the clock wire-length reports in runs/ |
 | `make -j 2 signoff SIGNOFF_JOBS=10` | every level to GDS, the views, `signoff run` on each level (the slice's beside the top's flow), and the project's own checks |
