@@ -17,6 +17,14 @@ read_liberty -corner slow $::env(SLICE_LIB)
 read_liberty -corner fast $::env(SLICE_FAST_LIB)
 
 read_db $build/cts/cts.odb
+# the tree's root nets lose the tree builder's non-default rule (double spacing), as in the slice's route stage: with
+# it, the router ran its extra iterations until it dropped the rule of clknet_0_u_fill.pin_clk itself (GRT-0273), and
+# in the clean build of commit 3ad046d then stopped with a heap underflow on a signal net (GRT-0183) right after; a
+# global route of that build's tree stage without the rule on any of the 33 root nets ended without overflow after
+# two extra iterations, and one without it on that root alone after four
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
 set ::clock_tree_built 1
 read_sdc $flow_dir/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -131,14 +139,15 @@ if {[dict size $chains]} {
 # clock nets above the leaf buffers take M6 and M7, leaf nets and signals M2 to M7, and M8 and M9 carry the supply mesh alone
 # critical nets are routed resistance-aware, because the layer assignment otherwise keeps long nets on M2 to M4,
 # which have two to four times the resistance of M6 and M7
-# the router drops the double spacing of a tree root only once its congestion iterations are spent, and that root
-# (clknet_0_u_fill.pin_clk, charged 200 tracks in one gcell) was the only overflow from the tenth iteration to the
-# fiftieth, so ten are allowed; any overflow left after them stops the run ahead of detailed routing
+# before the root nets lost their double spacing, the router dropped it from one root only once its congestion
+# iterations were spent, and that root (clknet_0_u_fill.pin_clk, charged 200 tracks in one gcell) was the only
+# overflow from the tenth iteration to the fiftieth, so ten are allowed; any overflow left after them stops the run
+# ahead of detailed routing
 set_routing_layers -signal M2-M7 -clock M6-M7
 # with no adjustment the global route used every M2 track in some 8,000 gcells of the band while M5 to M7 stayed
 # below 13% in use, and detailed routing began with 68,084 violations (M2 27,260, M3 9,002, M4 6,138, M5 to M7 3,000)
 # and still had about 24,000 after two hours, so M2 to M5 keep the platform's quarter of their tracks for pin access
-# and vias; M6 and M7, where the clock nets and the tree roots' double spacing go, keep a tenth
+# and vias; M6 and M7, where the clock nets go, keep a tenth
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.1
 file mkdir $build/route
