@@ -130,12 +130,12 @@ foreach name [slew_violators] {
 puts "repair: $swaps drivers of nets over the slew limit to SLVT"
 
 # clock nets with a register pin over REPAIR_CLOCK_SLEW at any corner: the registers on it that lie farther than
-# REPAIR_CLOCK_REACH um from the net's driver get a leaf buffer at their centre, and the tree's own buffers stay as
-# they are. Where a leaf wire is that long, its resistance sets the slew, and SS reads it a few ps above TT, where
-# the 60 ps limit is judged (74.2 against 70.2 ps on the worst pin of the clean sign-off run), so 64 ps at SS stands
-# for the limit. At 58 ps the seventh run of this stage also delayed three u_request.fill_clk leaf nets that were
-# within the limit, and their registers missed hold by up to 12.9 ps at FF. report_check_types leaves clock pins
-# out, so each register's clock pin is read directly.
+# REPAIR_CLOCK_REACH um from the net's driver and within that reach of their group's centre get a leaf buffer at the
+# centre, and the tree's own buffers stay as they are. Where a leaf wire is that long, its resistance sets the slew,
+# and SS reads it a few ps above TT, where the 60 ps limit is judged (74.2 against 70.2 ps on the worst pin of the
+# clean sign-off run), so 64 ps at SS stands for the limit. At 58 ps the seventh run of this stage also delayed three
+# u_request.fill_clk leaf nets that were within the limit, and their registers missed hold by up to 12.9 ps at FF.
+# report_check_types leaves clock pins out, so each register's clock pin is read directly.
 set clock_buffers 0
 set nets [dict create]
 foreach pin [get_pins -hierarchical */CLK] {
@@ -156,22 +156,40 @@ foreach name [dict keys $nets] {
   if {[llength $driver] != 1} { error "clock net $name has [llength $driver] drivers" }
   lassign [location $driver] dx dy
   set loads {}
-  set sx 0
-  set sy 0
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
     if {[get_property $pin lib_pin_name] ne "CLK"} continue
     lassign [location $pin] x y
     if {abs($x - $dx) + abs($y - $dy) <= $clock_reach * $dbu} continue
-    lappend loads $pin
-    set sx [expr {$sx + $x}]
-    set sy [expr {$sy + $y}]
+    lappend loads [list $pin $x $y]
+  }
+  # the group is the registers within REPAIR_CLOCK_REACH um of its own centre, found again until it holds still: in
+  # the clean build of commit a4a8a40 one register of clknet_4_15_0_clk_regs lay 44 um west of the others' centre,
+  # and the new buffer's spur to it put 85 ps of slew on its clock pin at FF and its hold 27 ps short
+  while {[llength $loads]} {
+    set sx 0
+    set sy 0
+    foreach load $loads {
+      set sx [expr {$sx + [lindex $load 1]}]
+      set sy [expr {$sy + [lindex $load 2]}]
+    }
+    set cx [expr {$sx / double([llength $loads])}]
+    set cy [expr {$sy / double([llength $loads])}]
+    set kept {}
+    foreach load $loads {
+      lassign $load pin x y
+      if {abs($x - $cx) + abs($y - $cy) <= $clock_reach * $dbu} { lappend kept $load }
+    }
+    if {[llength $kept] == [llength $loads]} break
+    puts "repair: clock net $name, [expr {[llength $loads] - [llength $kept]}] registers too far from the group's centre stay on the net"
+    set loads $kept
   }
   if {[llength $loads] == 0} {
-    puts "repair: clock net $name has no register farther than $clock_reach um from its driver, left alone"
+    puts "repair: clock net $name has no group of registers farther than $clock_reach um from its driver, left alone"
     continue
   }
-  set x [expr {$sx / [llength $loads] / double($dbu)}]
-  set y [expr {$sy / [llength $loads] / double($dbu)}]
+  set x [expr {$cx / double($dbu)}]
+  set y [expr {$cy / double($dbu)}]
+  set loads [lmap load $loads {lindex $load 0}]
   insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] -net $net -load_pins $loads \
     -location [list $x $y] -buffer_name repair_clkbuf -net_name ${name}_repair
   incr clock_buffers
