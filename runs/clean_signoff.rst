@@ -1,12 +1,75 @@
 Sign-off from a clean build
 ===========================
 
+The run of commit a4a8a40
+-------------------------
+
+``make -j 2 signoff SIGNOFF_JOBS=10`` was started at 13:24 on a fresh clone of commit 3ad046d with an empty build folder, the first clean build with the slew repair stage in the default path, the slice's route without the tree's double-spacing rule (commit 4f39f06) and the slice views that time the exchange inputs early and late (commit e1a15cc). The slice was built to GDS and its views written, and its sign-off passed beside the top's flow. At 14:23 the top's global route stopped::
+
+    [INFO GRT-0102] Start extra iteration 9/10
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_u_fill.pin_clk
+    [INFO GRT-0102] Start extra iteration 1/10
+    [ERROR GRT-0183] Net net34240: heap underflow during 3D maze routing.
+
+``net34240`` is a signal net from a repeater into ``u_slice_2/ctl_x[2]``, without a non-default rule; the router had dropped the rule of a tree root by itself just before. Two global routes of the build's tree stage in scratch folders (7 threads each) went past that point: with the rule taken off that root alone, the overflow was gone after four extra iterations; with it taken off all 33 root nets, after two. Commit a4a8a40 takes the second into the route stage, as the slice's route stage already does. The clone was brought to that commit and ``make -j 2 signoff SIGNOFF_JOBS=10`` started again at 14:47 in the same build folder; make redid the top from the route stage on, and the slice's sign-off again, with the same verdict.
+
+Once the top's views and clock wire-length reports were written, make had started the top's ``signoff run``. A ``signoff run signoff/vmem_top.toml -j 8`` had been started by hand on the same databases ten minutes before, to fit the session, so make was stopped there, and the project's own checks were run by their make target (``make -k own-checks own-checks-bad`` with the variables that ``make signoff`` passes) against that run's parasitics. Both levels read ``lock`` as not applicable in the clone, whose folder has no locked limits beside it; ``signoff run --only lock`` in the working checkout passes at both levels.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Failed or open
+   * - ``vmem_slice``
+     - SIGNOFF PASS, 28 checks
+     -
+   * - ``vmem_top``
+     - @@TOPVERDICT@@
+     - @@TOPFAILED@@
+
+::
+
+    SIGNOFF PASS vmem_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    @@TOPLINE@@
+
+The slice read setup +1.8 ps at SS and hold +1.5 ps at FF (+2.7 and +2.1 ps in the release run), 11,490 placed cells, a static drop of 0.86% and 33.0 mW at TT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Figure
+   * - route, global route and repair
+     - 142 nets repaired for slew (256 buffers), 526 hold buffers, setup +0.2 ps and hold +1.9 ps on global-route parasitics, no overflow
+   * - route, detailed route
+     - 0 violations after 8 passes, 63 minutes on 14 threads; clock trunk 95.5% of 4,989.1 um on M6 and M7 (own check's count, on this database)
+   * - repair (Top slew repair on the routed database)
+     - 397 swaps, 1 clock leaf buffer, 899 slew buffers in 500 nets, 96 hold buffers, 17,102 nets routed again; its route 0 violations in one session, 74 minutes on 14 threads
+   * - tune, setup step
+     - -142.2 ps at SS on the grid stage's extraction, +4.8 ps after 2,210 swaps to SLVT (56 of them slew drivers)
+   * - tune, hold steps
+     - -38.0 ps at FF in func, -27.2 ps after 89 swaps, 2 endpoints left; none in shift
+
+@@TOPTEXT@@
+
+Own checks
+~~~~~~~~~~
+
+@@OWNTABLE@@
+
+The release run of commit 4d145c2
+---------------------------------
+
 ``make -j 2 signoff SIGNOFF_JOBS=10`` was run on a fresh clone of commit 4d145c2 with an empty build folder. It built both levels from synthesis to GDS, the views, the clock wire-length reports, ran ``signoff run`` on both levels, and then ran the project's own checks. The slice's sign-off ran beside the top's flow. The run took from 23:04 to about 02:35 on this machine, and the top's detailed route took 58 minutes on 14 threads. An earlier start on commit 569dcc0 stopped at once, because make had no rule for the final netlist that the view rules read. Commit 17ef7e4 fixed that before this run.
 
 The commit differs from the databases of the incremental build in one input. Its slice views carry the slice's derates and time their input checks as tables (Slice timing model). The top was therefore placed, repaired and routed against views that read hold at the slice inputs as flat timing does. The slice came out the same as before, and its sign-off figures equal those recorded.
 
 Results
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +110,7 @@ The top's stages on this commit:
 Sign-off of the top read setup +5.1 ps at SS, hold +2.9 ps at FF in both modes, 296.0 mW at TT (an estimate, on the SRAM's typical-only view), a static drop of 0.83% on the worse rail, DRC passing on 211 of 1,054 windows, and LVS passing. The record check passed, so every main figure lies within 2% of runs/signoff.csv.
 
 Failures
---------
+~~~~~~~~
 
 Gate-level simulation of the final netlist failed in 8 of 24 runs, each from the first random start::
 
@@ -61,7 +124,7 @@ The clock slew check failed at TT alone, 70.2 ps against 60 ps on 10 clock pins,
 Slew on data pins stays open, with 272 pins over 120 ps at SS (worst ``output42915/A`` at 158.5 ps), 11 at TT and 23 at FF.
 
 Own checks
-----------
+~~~~~~~~~~
 
 The run's own checks stopped after the first failure (the slice's clock trunk share), because the Makefile called them without ``-k``; commit 651ce61 fixes that. The checks it left out were then run by their make targets on the same databases, from a clone of commit ecc3c90, whose check scripts are the same.
 
@@ -88,6 +151,6 @@ The run's own checks stopped after the first failure (the slice's clock trunk sh
      - each check fails on its bad input as it should
 
 Not run
--------
+~~~~~~~
 
 The slice model gap (``make slice-hold-gap``) joined the own checks after this commit and was run separately, as above. The full sign-off of the top was not run again with the corrected testbench; only bench and gatesim were. The layout pictures in runs/ come from ``make pictures`` on this run's databases.

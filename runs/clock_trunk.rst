@@ -46,6 +46,11 @@ Attempts
      - ``slice_pair_clock45237`` alone routed again, with an M6 blockage over the strap rows (x 188 to 270 um, y 121.80 to 122.60 um) for the route, on the routed database of the eighth run of the slew repair stage, 8 threads
      - global route: the new guides still ran on M6 in the strap row; detailed route: stopped at its start with DRT-1231 (``u_request.ctl_fill_data[77]$_DFF_P_/SE`` without an access point)
      - not measured
+   * - 3
+     - vmem_top
+     - non-default rule taken off the tree's 33 root nets before the global route (``flow/vmem_top/route.tcl``, commit a4a8a40), as attempt 1 at the slice; it came in to get past a router fault (GRT-0183) in the clean build of that commit (Sign-off from a clean build)
+     - that clean build: the route stage's detailed route (0 violations), and the final database after the slew repair stage
+     - 95.5% of 4,989.1 um on the route stage (M2 23.4, M3 38.1, M4 81.4, M5 80.3 um); 94.9% of 5,068.9 um on the final database (M2 39.8, M3 41.2, M4 87.7, M5 90.7 um), where the repair stage routed again every net of each cell it changed
 
 After the first attempt, 131.2 um lie off M5 and M6. ``clknet_0_bank_clk``, which feeds only buffers, still runs 23.7 um on M4. The 60 trunk nets shorter than 15 um (245.6 um in all, many of them a clock gate's output into the buffer beside it, or a delay buffer's output) hold 72.6 um on M2 to M4, nearly all at their pins. To reach 95% the slice may have 69.7 um off its layers, so even with ``clknet_0_bank_clk`` on M5 and M6 the short nets alone keep the share near 92.5%: the tree needs fewer short trunk nets (delay buffers and gate-to-buffer hops), or their pin access by stacked vias without wire on M2 to M4.
 
@@ -53,4 +58,4 @@ The global route keeps the slice's trunks up: outside the gcells at their pins, 
 
 At the top, the trunk check's own traversal (scripts/check_targets.tcl) was repeated on the release database (93.6% of 4,955.0 um, as the check read) and on the repair stage's route. One net holds a fifth of the off-layer wire: ``slice_pair_clock45237``, from its buffer at (229.9, 122.6) um to the clock pins of ``u_slice_2`` and ``u_slice_3`` on the slices' north edge (y 120.7 um). Its global route runs on M6 in the gcell row from y 121.98 to 122.55 um, where the band's VSS and VDD straps on M6 (y 121.87 to 122.54 um, the whole width) leave no track, and the detailed router takes it along the slices' edge on M2 to M5 instead, in the first route and again in the first attempt. The other three pair nets run their M6 in the rows beside the straps and keep 1.9 to 3.2 um off their layers. With that net's detour gone the repair stage's route would read about 93.9%, since the other 41 trunk nets with more than 3 um off M6 and M7 hold 253 um between them, about 6 um each.
 
-The first attempt at the slice is in its route stage from commit 4f39f06 on; the slice has not been rebuilt with it, so the release figures above stand until the next clean build. The second and third attempts at the slice and the first two at the top changed no committed script. A third attempt at the top would move the pair buffers in the tree stage so that each pair's M6 run lies between the strap rows, and has not been run.
+The first attempt at the slice is in its route stage from commit 4f39f06 on, and the clean build of commit a4a8a40 read 90.6% of 1,412.7 um on its final slice (M2 28.6, M3 38.0, M4 66.8 um), against 87.2% in the release run. The second and third attempts at the slice and the first two at the top changed no committed script. The third attempt at the top is in its route stage from commit a4a8a40 on: its route reached 95.5%, and the slew repair stage after it took the share to 94.9%, 5.9 um of wire short of 95%. The repair stage routes again every net of a changed cell, clock nets among them, and those nets came back with 36.2 um more on M2 to M5 than the route stage had left. Moving the pair buffers in the tree stage, so that each pair's M6 run lies between the strap rows, has not been run.

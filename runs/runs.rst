@@ -325,3 +325,25 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      -
      -
      - top_repair.rst
+   * - 6fcdf01 with REPAIR_ROUTE_CELLS, run 7 (scratch, on the 4d145c2 route stage)
+     - vmem_top
+     - slew repair on the routed top, detailed route in one session, grid, swaps and finish; signoff run --only slack,electrical,clocks: slew 58 pins at SS, clock slew 62.3 ps at TT
+     - -18.2
+     -
+     - -11.1 (FF)
+     - 0
+     - 0 router markers
+     -
+     -
+     - top_repair.rst
+   * - dbc0293 with the repair settings of 3ad046d but its hold repair, run 8 (scratch, on the 4d145c2 route stage)
+     - vmem_top
+     - as run 7, with a 64 ps clock threshold and no BUFx2 to BUFx4: slew 27 pins at SS (worst 142.2 ps), clock slew passes
+     - +5.7
+     - 0
+     - -1.0 (FF, one endpoint)
+     - 0
+     - 0 router markers
+     -
+     -
+     - top_repair.rst
