@@ -28,13 +28,18 @@ Results
      - SIGNOFF PASS, 28 checks
      -
    * - ``vmem_top``
-     - @@TOPVERDICT@@
-     - @@TOPFAILED@@
+     - SIGNOFF FAIL
+     - slack (hold at FF and TT), clocks open (clock slew at TT), electrical open (slew); drc still running when this was written
 
 ::
 
     SIGNOFF PASS vmem_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-    @@TOPLINE@@
+    FAIL  slack        38 of 42 items passed, 720 s
+            fail hold/func/FF: -0.020912 ns (at least 0), u_output.slice_odd$_DFF_P_/QN to u_output.stage_info[21]$_DFF_P_/SI; 2 of 18882 endpoints miss
+    OPEN  clocks       14 of 16 items passed, 2437 s
+            fail slew/func/TT: 76.85 ps (at most 60), u_output.stage_info[21]$_DFF_P_/CLK; 1 of 7223 pins over
+    OPEN  electrical   7 of 13 items passed, 711 s
+            fail slew/func/SS: 21 pins over; worst _60146_/B 0.1325 ns (at most 0.12)
 
 The slice read setup +1.8 ps at SS and hold +1.5 ps at FF (+2.7 and +2.1 ps in the release run), 11,490 placed cells, a static drop of 0.86% and 33.0 mW at TT.
 
@@ -54,12 +59,33 @@ The slice read setup +1.8 ps at SS and hold +1.5 ps at FF (+2.7 and +2.1 ps in t
    * - tune, hold steps
      - -38.0 ps at FF in func, -27.2 ps after 89 swaps, 2 endpoints left; none in shift
 
-@@TOPTEXT@@
+The top's sign-off passed size, placement, design, structure, grid, equiv, crossings, macros, coverage, bench, parasitics, corners, lvs, power, rtl, ir, gatesim (24 of 24), routing, constrained, exceptions, sdc and mutants. Setup passes at every corner. Hold misses by 20.9 ps at FF on two endpoints and by 4.7 ps at TT on one, all at the scan input of ``u_output.stage_info[21]``, and the same register's clock pin reads 76.9 ps of slew at TT: the repair stage's clock step put it on a new leaf buffer 44 um away (Top slew repair on the routed database). Commit 60b59b1 changes that step; it has not been routed. 21 data pins stay over the slew limit at SS (272 in the release run), worst ``_60146_/B`` at 132.5 ps, 2 at TT and 4 at FF. The static drop, read from the run's voltage files, is 0.83% on the worse rail (VSS, 5.8 mV). The drc check was still running when this record was written (141 of its 211 windows done at 19:03), so the run's final verdict line and its figures file are not recorded here.
 
 Own checks
 ~~~~~~~~~~
 
-@@OWNTABLE@@
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, slice and top
+     - pass, every chain (nine at the top, each of chains 0 to 7 through its slice's netlist)
+   * - four-state simulation
+     - pass
+   * - targets, slice
+     - fail: clock trunk on M5 and M6 90.6% of 1,412.7 um (M2 28.6, M3 38.0, M4 66.8 um), against 95%; SLVT 9.9%
+   * - targets, top
+     - fail: clock trunk on M6 and M7 94.9% of 5,068.9 um (M2 39.8, M3 41.2, M4 87.7, M5 90.7 um), against 95%; SLVT 4.4%, channels 8.02 um
+   * - floorplan, top
+     - pass
+   * - flat timing
+     - fail at FF: hold -21 ps at ``u_output.stage_info[21]$_DFF_P_/SI`` (the top's own miss, as sign-off reads it), access bundle into the slices +2 ps, exchange links at least +78 ps of hold and +527 ps of setup; at SS passes: setup +6 ps (read data out of the slices +8 ps), hold +10 ps, exchange links at least +180 ps of setup
+   * - slice model gap
+     - pass: 4,440 slice inputs at SS and FF, the views read none more than 2.4 ps better than flat timing (hold at SS, ``u_slice_0/fill_data[229]``; setup at most 1.7 ps), the exchange inputs included
+   * - bad inputs
+     - each of the four failed on its bad input as it should: scan shift with a clock gate's test enable tied low, four-state with an output register that rst_n does not clear, flat timing at a 600 ps clock, and check_targets on a slice of SLVT cells
+
 
 The release run of commit 4d145c2
 ---------------------------------

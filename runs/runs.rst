@@ -347,3 +347,25 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      -
      -
      - top_repair.rst
+   * - 3ad046d, clean build folder, continued on a4a8a40 from the top's route stage
+     - vmem_slice
+     - make signoff: GDS, views, sign-off SIGNOFF PASS (28 checks; lock not applicable in the clone)
+     - +1.8
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 7,930 die
+     - 11,490 placed
+     - clean_signoff.rst
+   * - a4a8a40, clean build folder (started on 3ad046d)
+     - vmem_top
+     - make signoff to views and clock wires, then signoff run by hand: slack fails (hold -20.9 ps at FF), clocks open (76.9 ps at TT, 1 pin), electrical open (21 pins at SS); drc not ended when recorded
+     - passes
+     - 0
+     - -20.9 (FF)
+     - 0
+     - 0 router markers
+     - 100,919 die
+     - 69,864 placed
+     - clean_signoff.rst

@@ -4,40 +4,40 @@ Hendaye-VMEM is the 2D vector memory of a vision DSP. It holds two tiles of 128 
 
 ![top after detailed routing: eight slices in two rows about the band of top logic, with the fill pins on the west edge and the read pins on the east](runs/vmem_top_route.png)
 
-The design is **not signed off**. Release 1.0 is tagged `v1.0`. Its figures come from one `make -j 2 signoff SIGNOFF_JOBS=10` run on a fresh clone of commit 4d145c2 with an empty build folder (runs/clean_signoff.rst), and the commits after it up to b15ceff change only the testbench's APB check, the Makefile's own-check call, records and documents. In that run the slice passes sign-off (SIGNOFF PASS, 29 checks). The top is routed with no router marker and streamed to GDS with the slices merged, and setup and hold pass at every corner after a threshold-voltage swap stage that changes no wire. Its sign-off gives SIGNOFF FAIL with 27 checks passing. Gate-level simulation failed on a testbench fault that is fixed since and passes on the same databases, the clock slew misses by 10 ps at TT on 10 pins, and 272 data pins at SS are over the slew limit. What is open is listed in signoff/pending and below. The release notes (doc/release_notes.rst) list what 1.0 contains. Commits after b15ceff add a slew repair stage on the routed top that is not yet the default, slice views that close the slice model gap on the exchange inputs, and a slice route without the tree's double-spacing rule; none of them has been through a clean build, so the figures below stay those of the release run unless a row names another run.
+The design is **not signed off**. Release 1.0 is tagged `v1.0`; its figures are those of the release run of commit 4d145c2 (runs/clean_signoff.rst, The release run of commit 4d145c2). The figures below come from the clean build of commit a4a8a40 (runs/clean_signoff.rst, The run of commit a4a8a40): `make -j 2 signoff SIGNOFF_JOBS=10` on a fresh clone with an empty build folder, started on commit 3ad046d and continued on a4a8a40 from the top's route stage after a router fault that a4a8a40 removes; the top's `signoff run` was started by hand on that build's databases, and the own checks were run by their make target against its parasitics. In that run the slice passes sign-off (SIGNOFF PASS, 28 checks; lock is not applicable in the clone and passes in the checkout). The top is routed with no router marker, with the slew repair stage on the routed top now in the default path, and streamed to GDS with the slices merged; setup passes at every corner, 21 data pins at SS stay over the slew limit (272 in the release run), and hold misses by 20.9 ps at FF on one scan link that the repair stage's clock step put behind a distant leaf buffer. The top's sign-off fails on that hold miss, with clock slew on the same register and data slew open; drc had not ended when these figures were written. Commit 60b59b1 after it changes that clock step and has not been through a build; the commits after it change only records and documents. What is open is listed in signoff/pending and below.
 
 ## Targets and results
 
-Figures come from the clean `make signoff` run of commit 4d145c2 unless the last column names another run.
+Figures come from the clean build of commit a4a8a40 unless the last column names another run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Read latency | 9 cycles, no stalls | 9 cycles | bench test=workload |
 | Access rate, work offered every cycle | 99.9 per 100 cycles or more | 100.01 | bench test=workload |
-| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | slice sign-off |
-| Slice setup at SS, hold at FF | 0 ps or better | +2.7 ps, +2.1 ps | slice sign-off |
+| Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice sign-off |
+| Slice setup at SS, hold at FF | 0 ps or better | +1.8 ps, +1.5 ps | slice sign-off |
 | Slice slew, capacitance, fanout | 120 ps data, 60 ps clock | met | slice sign-off |
 | Slice static IR drop | 1% of the 3% budget | 0.86% | slice sign-off |
 | Slice DRC and LVS | clean | clean | slice sign-off |
 | Slice power, workload at TT | grid sized for it | 33.0 mW, estimate | slice sign-off |
-| Slice clock trunk on M5-M6 | at least 95% | 87.2% of 1,421.5 um; 90.5% of 1,393.4 um with the route stage of commit 4f39f06 | own check check-targets-slice; scratch route of the release tree stage (runs/clock_trunk.rst) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; gatesim and clocks fail, electrical open | top sign-off |
-| Top setup at SS | 0 ps or better | +5.1 ps | top sign-off |
-| Top hold at FF, func and shift | 0 ps or better | +2.9 ps | top sign-off |
-| Top slew, data | 120 ps | 272 pins over at SS, worst 158.5 ps | top sign-off |
-| Top slew, clock | 60 ps | 70.2 ps at TT on 10 pins | top sign-off |
-| Top gate-level simulation | every run passes | 16 of 24 on the final netlist; 24 of 24 with the testbench of commit ecc3c90 | top sign-off, and `--only bench,gatesim` on the same databases |
-| Top static IR drop | 2% of the 3% budget | 0.83% on the worse rail, fed every 40 um on each M9 strap | top sign-off |
-| Top detailed routing, DRC, LVS | clean | no router marker; DRC (the deck on 211 of 1,054 windows) and LVS pass | top sign-off |
-| Top clock trunk on M6-M7 | at least 95% | 93.6% of 4,955.0 um | own check check-targets-top |
-| Top power, workload at TT | grid sized for it | 296.0 mW, estimate | top sign-off |
-| SLVT share | at most 32% | slice 9.9%, top 5.0% | own check check-targets |
-| Flat timing across the hierarchy | 0 ps or better | passes: setup +5 ps at SS (read data out of the slices +21 ps), hold +3 ps at FF (access bundle into the slices), exchange links at least +188 ps setup and +79 ps hold | own check flat-timing |
-| Slice model gap | at most 5 ps | inputs driven by the top within 5 ps; the 1,792 exchange inputs read hold up to 35.8 ps (SS) and 18.6 ps (FF) better than flat timing; with the views of commit e1a15cc no input over 0.8 ps | own check slice-hold-gap; views of e1a15cc written from the release databases (runs/slice_model.rst) |
+| Slice clock trunk on M5-M6 | at least 95% | 90.6% of 1,412.7 um | own check check-targets-slice |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: slack fails (hold), clocks and electrical open; of the checks that had ended when this was written, the others pass; drc was still running | top sign-off |
+| Top setup at SS | 0 ps or better | passes | top sign-off |
+| Top hold at FF, func and shift | 0 ps or better | -20.9 ps at FF on 2 endpoints, -4.7 ps at TT on 1 (a scan link behind the repair stage's new clock leaf buffer) | top sign-off |
+| Top slew, data | 120 ps | 21 pins over at SS (worst 132.5 ps), 2 at TT, 4 at FF | top sign-off |
+| Top slew, clock | 60 ps | 76.9 ps at TT on 1 pin (`u_output.stage_info[21]`, the same spur); the 10 pins of the release run pass | top sign-off |
+| Top gate-level simulation | every run passes | 24 of 24 | top sign-off |
+| Top static IR drop | 2% of the 3% budget | 0.83% on the worse rail (VSS, 5.8 mV), read from the run's voltage files | top sign-off |
+| Top detailed routing, DRC, LVS | clean | no router marker; DRC had not ended when this was written (the release run passed); LVS passes | top sign-off |
+| Top clock trunk on M6-M7 | at least 95% | 94.9% of 5,068.9 um; 95.5% of 4,989.1 um on the route stage before the slew repair | own check check-targets-top; check_targets on the route stage's database |
+| Top power, workload at TT | grid sized for it | power check passes; figure not read out here (296.0 mW in the release run), estimate | top sign-off |
+| SLVT share | at most 32% | slice 9.9%, top 4.4% | own check check-targets |
+| Flat timing across the hierarchy | 0 ps or better | at SS passes: setup +6 ps (read data out of the slices +8 ps), hold +10 ps; at FF hold fails, -21 ps at `u_output.stage_info[21]` (the top's own hold miss), access bundle into the slices +2 ps; exchange links at least +180 ps setup and +78 ps hold | own check flat-timing |
+| Slice model gap | at most 5 ps | passes: no slice input, exchange inputs included, more than 2.4 ps better in the views than in flat timing, setup or hold, at SS and FF | own check slice-hold-gap |
 | Die outline | 7,930 and 100,920 um2 at most, taller than wide | 7,929.9 and 100,918.8 um2; 304.128 x 331.830 um | both sign-off runs, check_floorplan |
-| Channels between slices | at most 12 um | 8.02 um | runs/top_place.rst |
-| Coverage, lines and branches | 90% | 100% and 100% | both sign-off runs |
-| Mutants caught, all and control | 85% and 70% | top 100% and 100%, slice 100% and 85% | both sign-off runs |
+| Channels between slices | at most 12 um | 8.02 um | own check check-targets-top |
+| Coverage, lines and branches | 90% | coverage passes in both runs; slice 100% and 100% | both sign-off runs |
+| Mutants caught, all and control | 85% and 70% | top: mutants pass in its run; slice 100% and 85% | both sign-off runs |
 
 Power and IR drop rest on the SRAM's typical-only Liberty view, so they are estimates.
 
@@ -49,19 +49,17 @@ Closed:
 - the reference model and the self-checking testbench, with 100% line and branch coverage and every drawn mutant of the top caught;
 - the constraints of both levels in both modes;
 - the slice from synthesis to GDS, its views and its sign-off, rebuilt from a clean build folder;
-- the top from synthesis to GDS from a clean build folder: placement, clock tree, a global route without overflow, a detailed route with no router marker, the wider M8 and M9 mesh (grid stage) and the threshold-voltage swaps (runs/top_tune.rst), with setup, hold, IR drop, DRC and LVS passing in sign-off;
-- the slice timing model with the slice's derates and input checks as tables (runs/slice_model.rst);
+- the top from synthesis to GDS from a clean build folder: placement, clock tree, a global route without overflow, a detailed route with no router marker, the slew, clock slew and hold repair stage on the routed top with its own detailed route without a marker (runs/top_repair.rst), the wider M8 and M9 mesh (grid stage) and the threshold-voltage swaps (runs/top_tune.rst), with setup, IR drop, DRC and LVS passing in sign-off;
+- the slice timing model with the slice's derates and input checks as tables, and the exchange outputs timed early and late (runs/slice_model.rst);
+- the top's own Liberty views, with the same derated input-check tables at its inputs, each corner written in a session of its own;
 - the hand-off views of both levels (`make views`) and the clock wire-length reports (runs/clock_wires_slice.rst, runs/clock_wires_top.rst);
 - the project's own checks, each seen to fail on a bad input.
 
 Open:
-- slew on the top's data pins, 272 pins at SS. Their drivers are SLVT already, and the nets are long nets on M2 to M4 that extraction reads slower than the global-route estimate that the route stage repaired against (runs/parasitic_correlation.rst). A route stage that repairs on correlated wires ends its global route without overflow (runs/top_route_rc.rst) but has not been routed in detail. A repair stage on the routed top (`make repair-top`, runs/top_repair.rst) buffers the nets that extraction puts over the limit, but its detailed route has stopped with a pin without access or ended with router markers in each run so far, so it is not yet part of the flow's default path;
-- clock slew at TT, 70.2 ps against 60 ps on 10 clock pins of `u_output`, which hang on one leaf buffer about 80 um away; the repair stage gives such distant register groups a leaf buffer of their own (runs/top_repair.rst), with the same open route;
-- the clock trunk shares on their assigned layers at both levels, against 95%. In the slice, the route stage now takes the tree builder's double-spacing rule off the clock nets, which gave 90.5% on a scratch route (runs/clock_trunk.rst) and has not been through a clean build; the pin access of 60 short trunk nets leaves about 92.5% at best, so the tree itself has to change. No attempt has been made at the top;
-- the top's own Liberty views, which `write_timing_model` writes without the derates and at zero input transition, as the slice's were before their fix, so their input checks read optimistic; the slice's correction has not been applied to them. Their views session now reads the parasitics again before the model, as the slice's does;
-- the slice model on the 1,792 exchange inputs, which the release views read up to 35.8 ps better for hold than flat timing does. The slice's views session now times each exchange output early and late and reads fresh parasitics for the model (runs/slice_model.rst); views written that way from the release databases read no slice input more than 0.8 ps better than flat timing, and the top's sign-off slack run against them passes (setup +5.4 ps, hold +2.9 ps). A clean build with the new views has not been run.
-
-An incremental build of the same scripts, with the slice views that carried no derate, reached SIGNOFF OPEN on the top: 29 checks passed and slew was the one open item (runs/top_tune.rst). The clean build is the release, because its slice views are the ones an integrator receives.
+- hold at the top, -20.9 ps at FF on two endpoints and -4.7 ps at TT on one, in both modes: the scan input of `u_output.stage_info[21]`, whose register the repair stage's clock step put on a new leaf buffer 44 um away. Commit 60b59b1 keeps such a register on its own net; it has been run up to that step on the clean build's route stage and has not been routed (runs/top_repair.rst);
+- slew on the top's data pins, 21 pins over 120 ps at SS (worst 132.5 ps), 2 at TT and 4 at FF, on repair buffers' inputs and long nets that the detailed route took round the band's congestion (runs/top_repair.rst, runs/parasitic_correlation.rst);
+- clock slew at TT, 76.9 ps against 60 ps on the clock pin of `u_output.stage_info[21]`, from the same clock step and with the same fix; the ten `u_output` pins that missed in the release run pass on their new leaf buffer;
+- the clock trunk shares on their assigned layers, against 95%: 90.6% in the slice, where the pin access of 60 short trunk nets leaves about 92.5% at best, so the tree itself has to change; 94.9% at the top, where the route stage without the tree's double-spacing rule reached 95.5% and the repair stage's reroute of changed cells' clock nets lost 36 um of wire to M2 to M5 (runs/clock_trunk.rst);
 
 ## Tools
 
