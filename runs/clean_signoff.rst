@@ -31,7 +31,7 @@ Results
      - SIGNOFF FAIL
      - slack (hold at FF and TT), clocks open (clock slew at TT), electrical open (slew); drc still running when this was written
 
-::
+Tool lines, with the pending rows' notes after each failing item left out::
 
     SIGNOFF PASS vmem_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     FAIL  slack        38 of 42 items passed, 720 s
