@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 # a stage is redone when its inputs' content changes, so committed files carry their commit's date
 $(shell scripts/restore_mtime.sh)
 
-.PHONY: all test ci ci-function ci-slice-flow ci-early check-flow check-flow-bad signoff clean
+.PHONY: all test ci ci-function ci-lanes32 bench-lanes32 bench-lanes32-bad ci-slice-flow ci-early check-flow check-flow-bad signoff clean
 
 all: test
 
@@ -17,11 +17,30 @@ include $(wildcard flow/*.mk)
 # the README's test command
 test: ci
 
-ci: ci-function ci-slice-flow ci-early
+ci: ci-function ci-lanes32 ci-slice-flow ci-early
 
 # testbench on the RTL, its coverage and mutants
 ci-function:
 	$(SIGNOFF) run signoff/vmem_top.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/function
+
+# the bench's runs on a 32-lane build, which sign-off's bench does not build
+ci-lanes32: bench-lanes32 bench-lanes32-bad
+
+bench-lanes32:
+	scripts/bench_lanes.sh $(BUILD)/ci/lanes32 32
+
+# with the 64-lane returned mask at 32 lanes, parity errors of pixels read but not returned count
+bench-lanes32-bad:
+	rm -rf $(BUILD)/ci/bad_lanes32
+	mkdir -p $(BUILD)/ci/bad_lanes32/rtl
+	cp rtl/*.sv $(BUILD)/ci/bad_lanes32/rtl/
+	sed -i -f tests/cases/lanes_mask_64.sed $(BUILD)/ci/bad_lanes32/rtl/vmem_slice_bank.sv
+	! cmp -s rtl/vmem_slice_bank.sv $(BUILD)/ci/bad_lanes32/rtl/vmem_slice_bank.sv
+	if BENCH_RUNS='+test=parity +seed=3' scripts/bench_lanes.sh $(BUILD)/ci/bad_lanes32/bench 32 $(BUILD)/ci/bad_lanes32/rtl \
+	  > $(BUILD)/ci/bad_lanes32/bench.log 2>&1; then \
+	  echo "the 32-lane bench passed a returned mask that ignores the lane count"; exit 1; \
+	fi
+	grep -m 1 'BENCH FAIL .*ERR_COUNT 2 after reads whose bad pixels lie in lanes 32 to 63' $(BUILD)/ci/bad_lanes32/bench/run_test=parity,seed=3.log
 
 # slice flow through placement, held to its constraints, macros, supplies, floorplan and scan targets
 ci-slice-flow: check-flow check-flow-bad check-floorplan check-floorplan-rotated check-floorplan-outline

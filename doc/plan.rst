@@ -430,7 +430,7 @@ Size estimates
 
 The planned size is twice each estimate, because synthesis settings alone move the count by half. A slice holds about 330 input, 272 SRAM output, 260 CHECK and 257 ROT1 register bits plus its control pipeline. The top holds the fill pin register (1,025 bits), one or two buffer entries of 1,024 bits, the rotated fill register (2,048), the ROT2 register (2,048), the output register (1,026) and about 300 bits of request, AGU and APB state. Its largest logic is the fill rotate, the 2,048 8:1 multiplexers of ROT2 and the 1,024 of ALIGN. The ASAP7 library has no multiplexer cell, so each multiplexer bit costs about two cells, which puts the top at three times its estimate while the slice holds less than half of its own. The 64-lane total of 109,533 cells lies nearer 160,000 than the 32-lane total of 101,640. The planned sizes in the limits are the specification's and stay as they are. The top's synthesized count passes sign-off's size check because buffers and ties are not counted against it.
 
-The lane count is the package parameter ``LANES``. A 32-lane build returns the first 32 pixels of each shape on a 512-bit ``rd_data`` at the same latency, but the first 32 pixels of a column lie in logical pairs 5n mod 64 for n below 32 and touch all eight slices. It keeps every bank, ROT1, the exchange and ROT2 at full width and saves only half of ALIGN and the output register, about 4,000 cells, for half the read throughput. Both lane counts were counted at the first synthesis, and 64 is built and verified.
+The lane count is the package parameter ``LANES``. A 32-lane build returns the first 32 pixels of each shape on a 512-bit ``rd_data`` at the same latency, but the first 32 pixels of a column lie in logical pairs 5n mod 64 for n below 32 and touch all eight slices. It keeps every bank, ROT1, the exchange and ROT2 at full width and saves only half of ALIGN and the output register, about 4,000 cells, for half the read throughput. Both lane counts were counted at the first synthesis. The 64-lane build is laid out and signed off; the 32-lane build is synthesized by ``make counts`` and runs the bench's twelve runs in Verilator (``make bench-lanes32``, part of the test command), and is not laid out.
 
 RTL freeze
 ----------

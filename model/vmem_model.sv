@@ -1,6 +1,7 @@
 package vmem_model;
 
-  localparam int LANES = 64;
+  // lanes of the read port, as the design is built
+  localparam int LANES = vmem_pkg::LANES;
   localparam int TILE_SIZE = 128;
 
   localparam logic [1:0] ROW = 2'd0;

@@ -43,19 +43,49 @@ module vmem_slice_bank
   assign pair = {group, BANK_LOW} - 6'(rotate);
   assign {column_offset, block_row, block_column} = GEOMETRY[GEOMETRY_BITS*pair +: GEOMETRY_BITS];
 
-  // returned halves, bit 0 even pixel, bit 1 odd pixel
-  always_comb
-    case (shape)
-      SHAPE_ROW: begin
-        returned[0] = odd ? pair != 6'd0 && pair <= 6'd32 : pair < 6'd32;
-        returned[1] = pair < 6'd32;
-      end
-      SHAPE_COLUMN: returned = {odd, !odd};
-      default: begin
-        returned[0] = block_row < 4'd8 && (odd ? block_column != 3'd0 : block_column != 3'd4);
-        returned[1] = block_row < 4'd8 && block_column != 3'd4;
-      end
-    endcase
+  // returned halves, bit 0 even pixel, bit 1 odd pixel: the pixels of the pair that lie in the
+  // shape and among the first LANES pixels of the shape, which are the lanes that reach rd_data
+  if (LANES < 64) begin : g_first_lanes
+    // row pixels below LANES, column lines below LANES, block rows below LANES / 8 and, since
+    // a transposed block's lanes run down its pixel columns, transposed pixel columns below
+    // LANES / 8 (the even pixel of block column c is pixel column 2c - odd, the odd one 2c + 1 - odd)
+    localparam int ROW_PAIRS = LANES / 2;
+    localparam int BLOCK_LINES = LANES / 8;
+    localparam int BLOCK_PAIRS = LANES / 16;
+
+    always_comb
+      case (shape)
+        SHAPE_ROW: begin
+          returned[0] = odd ? pair != 6'd0 && pair <= 6'(ROW_PAIRS) : pair < 6'(ROW_PAIRS);
+          returned[1] = pair < 6'(ROW_PAIRS);
+        end
+        SHAPE_COLUMN: returned = {odd, !odd} & {2{column_offset < 6'(LANES)}};
+        SHAPE_BLOCK: begin
+          returned[0] = block_row < 4'(BLOCK_LINES) && (odd ? block_column != 3'd0 : block_column != 3'd4);
+          returned[1] = block_row < 4'(BLOCK_LINES) && block_column != 3'd4;
+        end
+        default: begin
+          returned[0] = block_row < 4'd8 && (odd ? block_column != 3'd0 && block_column <= 3'(BLOCK_PAIRS)
+                                                 : block_column < 3'(BLOCK_PAIRS));
+          returned[1] = block_row < 4'd8 && block_column < 3'(BLOCK_PAIRS);
+        end
+      endcase
+  end else begin : g_all_lanes
+    // every pixel of the shape; written as a mask of its own, it synthesizes to the netlist of
+    // the hardened slice
+    always_comb
+      case (shape)
+        SHAPE_ROW: begin
+          returned[0] = odd ? pair != 6'd0 && pair <= 6'd32 : pair < 6'd32;
+          returned[1] = pair < 6'd32;
+        end
+        SHAPE_COLUMN: returned = {odd, !odd};
+        default: begin
+          returned[0] = block_row < 4'd8 && (odd ? block_column != 3'd0 : block_column != 3'd4);
+          returned[1] = block_row < 4'd8 && block_column != 3'd4;
+        end
+      endcase
+  end
 
   // pixel pair offset from the origin
   always_comb

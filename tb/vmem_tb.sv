@@ -5,7 +5,7 @@ module vmem_tb;
 
   import vmem_model::*;
 
-  localparam int READ_BITS = 64 * 16;
+  localparam int READ_BITS = LANES * 16;
   localparam int FILL_BITS = 64 * 16;
 
   localparam logic [11:0] ID        = 12'h000;
@@ -16,7 +16,7 @@ module vmem_tb;
   localparam logic [11:0] FILL_POS  = 12'h014;
   localparam logic [11:0] STATUS    = 12'h018;
   localparam logic [11:0] ERR_COUNT = 12'h01C;
-  localparam logic [31:0] ID_VALUE  = 32'h564D_0040;
+  localparam logic [31:0] ID_VALUE  = 32'h564D_0000 | 32'(LANES);
 
   // dut ports
   logic                  clk = 1'b0;
@@ -203,7 +203,7 @@ module vmem_tb;
   int            rst_low_run = 0;
   int            rst_high_run = 0;
   int            rst_low_edges = 0;
-  logic [1023:0] last_data = '0;
+  logic [READ_BITS-1:0] last_data = '0;
   logic [8:0]    reset_checks[$];
   expected_t     dropped[$];
   logic          beat_offered = 1'b0;
@@ -257,14 +257,14 @@ module vmem_tb;
     return make_request(wrap, tile, shape, pick_coordinate(), pick_coordinate());
   endfunction
 
-  function automatic logic agrees(read_t prediction, logic [1023:0] data, logic error, logic check_error = 1'b1);
-    for (int lane = 0; lane < 64; lane++)
+  function automatic logic agrees(read_t prediction, logic [READ_BITS-1:0] data, logic error, logic check_error = 1'b1);
+    for (int lane = 0; lane < LANES; lane++)
       if (prediction.known[lane] && data[16*lane +: 16] !== prediction.data[16*lane +: 16]) return 1'b0;
     if (check_error && prediction.error_known && error !== prediction.error) return 1'b0;
     return 1'b1;
   endfunction
 
-  function automatic logic agrees_any(expected_t entry, logic [1023:0] data, logic error, logic check_error = 1'b1);
+  function automatic logic agrees_any(expected_t entry, logic [READ_BITS-1:0] data, logic error, logic check_error = 1'b1);
     for (int i = 0; i < entry.options; i++)
       if (agrees(entry.option[i], data, error, check_error)) return 1'b1;
     return 1'b0;
@@ -289,14 +289,14 @@ module vmem_tb;
     return entry;
   endfunction
 
-  function automatic void report_mismatch(expected_t entry, logic [1023:0] data, logic error);
+  function automatic void report_mismatch(expected_t entry, logic [READ_BITS-1:0] data, logic error);
     int shown = 0;
     fail($sformatf("read offered in cycle %0d, %s: data or parity flag differ%s", entry.offered,
                    describe(entry.request), entry.options > 1
                    ? $sformatf(" (%0d configurations checked, the first shown)", entry.options) : ""));
     if (entry.option[0].error_known)
       $display("  rd_parity_error expected %0d got %0d", entry.option[0].error, error);
-    for (int lane = 0; lane < 64 && shown < 8; lane++)
+    for (int lane = 0; lane < LANES && shown < 8; lane++)
       if (entry.option[0].known[lane] && data[16*lane +: 16] !== entry.option[0].data[16*lane +: 16]) begin
         int x, y;
         lane_pixel(entry.request, lane, x, y);
@@ -314,7 +314,7 @@ module vmem_tb;
   endfunction
 
   // read port: every cycle is predicted
-  function automatic void check_read_port(logic valid, logic [1023:0] data, logic error);
+  function automatic void check_read_port(logic valid, logic [READ_BITS-1:0] data, logic error);
     if (expected.size() != 0 && expected[0].due == cycle) begin
       expected_t entry = expected.pop_front();
       if (!valid) begin
@@ -362,7 +362,7 @@ module vmem_tb;
   // one clk cycle: reset, outputs, request, access slot, fill handshake
   function automatic void clock_step();
     logic valid = rd_valid;
-    logic [1023:0] data = rd_data;
+    logic [READ_BITS-1:0] data = rd_data;
     logic error = rd_parity_error;
     logic ready = fill_ready;
     logic offered = 1'b0;
@@ -1094,6 +1094,32 @@ module vmem_tb;
     directed.push_back(make_request(1'b1, 1'b0, ROW, -64, 6));
     drain();
     read_all_registers();
+
+    // pixels that the banks read but the build does not return never count: with pixels 64 to
+    // 127 of line 10 in error, a row at x0 = 32 and a block at (60, 6) return them at 64 lanes
+    // and not at 32
+    apb_write_reg(TILE0, tile_word(8'd128, 8'd128));
+    fill_with_invert(1'b0, {1'b0, 7'd6, 1'b0}, 16);
+    fill_with_invert(1'b1, {1'b0, 7'd10, 1'b1}, 1);
+    apb_write_reg(CTRL, 32'h0);
+    apb_write_reg(ERR_COUNT, $urandom);
+    directed.push_back(make_request(1'b0, 1'b0, ROW, 32, 10));
+    wait_cycles(4);
+    directed.push_back(make_request(1'b0, 1'b0, BLOCK, 60, 6));
+    drain();
+    begin
+      logic [31:0] rdata;
+      logic slverr;
+      int unreturned_errors = LANES > 32 ? 2 : 0;
+      apb_transfer(1'b0, ERR_COUNT, '0, rdata, slverr);
+      if (rdata !== 32'(unreturned_errors))
+        fail($sformatf("ERR_COUNT %0d after reads whose bad pixels lie in lanes 32 to 63, expected %0d at %0d lanes",
+                       rdata, unreturned_errors, LANES));
+      apb_transfer(1'b0, STATUS, '0, rdata, slverr);
+      if (rdata[1] !== (unreturned_errors != 0))
+        fail($sformatf("PARITY_SEEN %0d after reads whose bad pixels lie in lanes 32 to 63, expected %0d at %0d lanes",
+                       rdata[1], unreturned_errors != 0, LANES));
+    end
 
     generator = GENERATE_EDGES;
     for (int round = 0; round < 6; round++) begin

@@ -69,7 +69,8 @@ The project needs the sign-off command `signoff` (on the machine's PATH), which 
 
 | Command | Does |
 |---|---|
-| `make test` | the CI checks (bench, coverage, mutants, the slice flow through placement with its floorplan and outline checks, early sign-off of both levels); `.ci/run` calls it |
+| `make test` | the CI checks (bench, coverage, mutants, the bench's runs on a 32-lane build, the slice flow through placement with its floorplan and outline checks, early sign-off of both levels); `.ci/run` calls it |
+| `make bench-lanes32 bench-lanes32-bad` | the bench's twelve runs on a 32-lane build in Verilator, and its bad input (the 64-lane returned mask at 32 lanes) |
 | `make counts` | synthesis cell counts at 64 and 32 lanes |
 | `make place-slice`, `make gds-slice views-slice` | the slice through placement, then through its timing ECO to GDS and its views |
 | `make place-top`, `make gds-top` | the top through placement, from the slice's views, then through routing, the wider upper power mesh, the threshold-voltage swaps and GDS |
