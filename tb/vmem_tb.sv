@@ -535,6 +535,7 @@ module vmem_tb;
   int           pcycle = 0;
   int           preset_release_pcycle = -100;
   logic         preset_release_direct = 1'b0;
+  int           release_transfers = 0;
   int           setup_pcycle;
   int           apb_started_id = -1;
   apb_command_t apb_active;
@@ -642,10 +643,19 @@ module vmem_tb;
     if (error_known && slverr !== expect_error)
       fail($sformatf("%s: apb_slverr %0d, expected %0d", name, slverr, expect_error));
 
-    // the setup phase of cycle c+1 after presetn release is not yet seen, except in test mode
-    if (!command.write && waits != 0 && offset <= TILE1 &&
-        setup_pcycle > preset_release_pcycle + (preset_release_direct ? 0 : 1))
-      fail($sformatf("%s: %0d wait states, expected none", name, waits));
+    // reads of ID to TILE1 and error responses complete in the first cycle of the access phase;
+    // a setup phase in cycle c+1 after presetn release is taken in its access phase and
+    // completes one cycle later, except in test mode
+    if ((!command.write && offset <= TILE1) || offset > ERR_COUNT
+        || (command.write && (offset == ID || offset == STATUS))) begin
+      if (setup_pcycle == preset_release_pcycle + 1 && !preset_release_direct) begin
+        release_transfers++;
+        if (waits != 1) fail($sformatf("%s: %0d wait states with its setup phase in cycle c+1 after presetn release, expected 1",
+                                       name, waits));
+      end else if (setup_pcycle > preset_release_pcycle && waits != 0) begin
+        fail($sformatf("%s: %0d wait states, expected none", name, waits));
+      end
+    end
 
     if (!command.write && error_known && !expect_error) begin
       read_response(command, duration, apb_regs, expect_data, mask);
@@ -1018,8 +1028,8 @@ module vmem_tb;
     drain();
     $display("FIGURE cycles %0d", cycle);
     if (reads_given == 0) fail("no read was checked");
-    $display("run %s seed %0d: %0d reads checked (%0d with parity error), %0d beats taken",
-             test_name, seed, reads_given, reads_with_error, beats_taken);
+    $display("run %s seed %0d: %0d reads checked (%0d with parity error), %0d beats taken, %0d transfers set up in cycle c+1 after presetn release",
+             test_name, seed, reads_given, reads_with_error, beats_taken, release_transfers);
   endtask
 
   // runs
