@@ -214,7 +214,7 @@ Every port budget counts from the clock edge at a reference register, the top's 
 Resets
 ------
 
-Both resets are active low. Each is asserted asynchronously and released synchronously to its own clock, and each enters two synchronizers of its domain, one that blocks the port handshakes at once and one that resets the logic two edges later (Hendaye-VMEM interface, Resets). Both clocks must run while a reset is asserted, because every other flip-flop has a synchronous reset or none.
+Both resets are active low. Each is asserted asynchronously and released synchronously to its own clock, and each enters two synchronizers of its domain, one that blocks the port handshakes at once and one that resets the logic two edges later (Hendaye-VMEM interface, Resets). Both clocks must run while a reset is asserted, because every other flip-flop has a synchronous reset or none. Outside reset either clock may stop, and a transfer that waits for the clk domain completes once ``clk`` runs again. The assertion of each reset reaches ``fill_ready``, ``rd_valid`` and ``rd_parity_error`` (``rst_n``) and ``apb_ready`` and ``apb_slverr`` (``presetn``) without a clock edge, on a path that timing does not trace, so a receiver that is not reset together with the block sees that edge as asynchronous.
 
 .. list-table::
    :header-rows: 1

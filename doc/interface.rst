@@ -68,9 +68,9 @@ All ports of the clk domain are sampled and driven on the rising edge of ``clk``
      - read data for one request
    * - ``rd_data``
      - out
-     - 1024
+     - 16 x ``LANES``, 1024 as built
      - clk
-     - 64 lanes, lane n in bits 16n+15 to 16n
+     - ``LANES`` lanes (64 as built, 32 in a 32-lane build), lane n in bits 16n+15 to 16n
    * - ``rd_parity_error``
      - out
      - 1
@@ -185,7 +185,7 @@ Each tile has a width W and a height H in ``TILE0`` and ``TILE1``. With W' = min
 Read data
 ~~~~~~~~~
 
-A request taken in cycle n gives ``rd_valid`` = 1 in cycle n + 9, for that one cycle, with its 64 lanes on ``rd_data``. ``rd_valid`` is never 1 in any other cycle. While ``rd_valid`` is 0, ``rd_data`` keeps its last value, and ``rd_parity_error`` is 0. The one exception is a reset: when ``rst_n`` falls in cycle k, ``rd_data`` can still take a read's data at the edges that end cycles k and k + 1, while ``rd_valid`` is held at 0, and it is 0 from cycle k + 3 until the next read data.
+A request taken in cycle n gives ``rd_valid`` = 1 in cycle n + 9, for that one cycle, with its lanes on ``rd_data``. A 32-lane build returns lanes 0 to 31 of each shape, the first 32 pixels of the table above, at the same latency. ``rd_valid`` is never 1 in any other cycle. While ``rd_valid`` is 0, ``rd_data`` keeps its last value, and ``rd_parity_error`` is 0. The one exception is a reset: when ``rst_n`` falls in cycle k, ``rd_data`` in cycles k, k + 1 and k + 2 holds its last value or the data of the read due in that cycle, while ``rd_valid`` is 0, and it is 0 from cycle k + 3 until the next read data.
 
 ``rd_parity_error`` is 1 when at least one returned pixel that is inside the image has a parity error. The other pixel of a pair that is read but not returned, and pixels replaced by the border value, never set it.
 
@@ -194,7 +194,7 @@ Fill
 
 A beat is taken at each clock edge at which ``fill_valid`` and ``fill_ready`` are both 1. The fill position (tile t, line y, segment s) names the place of the next beat. Pixel q of a beat is written as pixel 64s + q of line y of tile t, and the position then moves on by one segment: segment 0 goes to segment 1 of the same line, and segment 1 to segment 0 of the next line. After segment 1 of line 127, the line returns to 0 and the tile changes. The position is 0 after ``rst_n`` and can be written and read in ``FILL_POS``.
 
-``fill_ready`` comes straight from a flip-flop. With no requests, the port takes one beat in every cycle. A beat that has been taken is always written, in the order taken, unless ``rst_n`` is asserted first.
+``fill_ready`` comes from a flip-flop, and also falls at once when ``rst_n`` is asserted (see Resets). Outside reset, ``fill_ready`` is 1 in every cycle that follows a cycle without a request. A beat that has been taken is always written, in the order taken, unless ``rst_n`` is asserted first.
 
 ``fill_ready`` tells the tile DMA that a beat is taken, not that it is written. A taken beat waits in the fill buffer for a slot without a request (see Access order), so a read of its line keeps returning the old contents for as long as requests arrive in every cycle. At most three beats wait at any time. Each beat keeps the position that it had when it was taken, so a later ``FILL_POS`` write moves only the beats taken after it. A tile is complete in the memory once ``FILL_BUSY`` reads 0 after its last beat was taken, or once the load-store unit has left three cycles without a request after the cycle in which the last beat was taken. The load-store unit must wait for one of the two before it reads a tile that is being filled.
 
@@ -221,7 +221,9 @@ These cases follow from the rule:
    * - The tile toggle after line 127
      - The beat for segment 1 of line 127 goes to the current tile, and the next beat to line 0 of the other tile. Reads are not affected.
    * - ``ERR_COUNT`` or ``STATUS`` read while reads are in flight
-     - The value reflects the read data given before the read reached the clk domain. The order relative to reads in flight is free.
+     - The value reflects the read data given before the read reached the clk domain. The order relative to reads in flight is free. Each read samples its whole value, both ``STATUS`` bits, in one clk cycle.
+   * - ``ERR_COUNT`` write while reads with ``rd_parity_error`` are given
+     - The write clears the reads given before it reached the clk domain. The order relative to reads given during the write is free.
 
 Registers
 ---------
@@ -240,7 +242,7 @@ The registers are 32 bits wide at word offsets in the APB space. Unused bits rea
      - ``ID``
      - RO
      - 31:16 0x564D, 15:0 the lane count
-     - 0x564D0040
+     - 0x564D0000 plus the lane count, 0x564D0040 at 64 lanes
    * - 0x004
      - ``CTRL``
      - RW
@@ -277,12 +279,12 @@ The registers are 32 bits wide at word offsets in the APB space. Unused bits rea
      - 15:0 reads with ``rd_parity_error``
      - 0
 
-``FILL_BUSY`` is 1 while a beat that has been taken is not yet written. ``PARITY_SEEN`` is 1 once a read has given ``rd_parity_error`` since the last clear. ``ERR_COUNT`` counts such reads and stops at 0xFFFF. A write of any value to ``ERR_COUNT`` clears both it and ``PARITY_SEEN``. Reading ``FILL_POS`` gives the position of the next beat.
+``FILL_BUSY`` is 1 from the cycle after a beat is taken to the cycle after its access slot. ``PARITY_SEEN`` is 1 once a read has given ``rd_parity_error`` since the last clear. ``ERR_COUNT`` counts such reads and stops at 0xFFFF. A write of any value to ``ERR_COUNT`` clears both it and ``PARITY_SEEN``. Reading ``FILL_POS`` gives the position of the next beat.
 
 APB transfers
 ~~~~~~~~~~~~~
 
-The slave follows the APB protocol with ``apb_ready`` and ``apb_slverr``. Every output comes from a ``pclk`` flip-flop, because the 5 ns input and 5 ns output budgets leave no time for a path through the block. ``apb_ready`` is 0 outside access phases. ``apb_slverr`` is 0 in every cycle in which ``apb_ready`` is 0, and ``apb_rdata`` changes only in a cycle in which ``apb_ready`` is 1, or in the four ``pclk`` cycles after ``presetn`` falls, when it can still take the response of a transfer that the reset cuts off, and then goes to 0.
+The slave follows the APB protocol with ``apb_ready`` and ``apb_slverr``. Every output comes from a ``pclk`` flip-flop, because the 5 ns input and 5 ns output budgets leave no time for a path through the block, and ``apb_ready`` and ``apb_slverr`` also fall at once when ``presetn`` is asserted (see Resets). ``apb_ready`` is 0 outside access phases. ``apb_slverr`` is 0 in every cycle in which ``apb_ready`` is 0, and ``apb_rdata`` changes only in a cycle in which ``apb_ready`` is 1, or in the four ``pclk`` cycles after ``presetn`` falls, when it can still take the response of a transfer that the reset cuts off, and then goes to 0.
 
 .. list-table::
    :header-rows: 1
@@ -296,16 +298,16 @@ The slave follows the APB protocol with ``apb_ready`` and ``apb_slverr``. Every 
    * - Any access to ``FILL_POS``, ``STATUS``, ``ERR_COUNT``
      - after the clk domain has acted on it
    * - Unmapped offset, write to ``ID`` or ``STATUS``
-     - with ``apb_slverr`` = 1 and no effect
-   * - Access to ``FILL_POS``, ``STATUS`` or ``ERR_COUNT`` while the clk domain is in reset
-     - with ``apb_slverr`` = 1 and no effect
+     - in the first cycle of the access phase, with ``apb_slverr`` = 1 and no effect
+   * - Access to ``FILL_POS``, ``STATUS`` or ``ERR_COUNT`` while the logic of the clk domain is in reset, cycles k + 2 to c + 1 of ``rst_n`` (see Resets)
+     - with ``apb_slverr`` = 1 and no effect; a transfer that overlaps either end of that window can take either outcome, and the reset then clears the effect of one served before it
 
-Transfers that wait for the clk domain take a few ``pclk`` cycles, because a request and its acknowledge each pass a two-flop synchronizer.
+A transfer that waits for the clk domain completes within eight ``pclk`` cycles and eight ``clk`` cycles together after its setup phase, because a request and its acknowledge each pass a two-flop synchronizer.
 
 Resets
 ------
 
-Each reset port enters two synchronizers of its own clock domain. The first asserts at once and releases two clock edges after the port, and it only blocks the ports: ``fill_ready``, ``rd_valid`` and ``rd_parity_error`` for ``rst_n``, and ``apb_ready`` for ``presetn``. The second is a two-flop synchronizer in both directions and resets the logic, so that no flip-flop samples a reset edge that is asynchronous to its clock. The logic therefore enters reset two clock edges after the port falls, and leaves it at the same edge as the port blocking. The clk side of the register interface takes the APB logic's reset through three more flip-flops of the clk domain. The APB side clears its request toggle only once it sees the clk side in reset, and the clk side leaves reset only after the cleared toggle has passed the synchronizer, so a reset never passes for a request, whatever the ratio of the two clocks.
+Each reset port enters two synchronizers of its own clock domain. The first asserts at once and releases two clock edges after the port, and it only blocks the ports: ``fill_ready``, ``rd_valid`` and ``rd_parity_error`` for ``rst_n``, and ``apb_ready`` and ``apb_slverr`` for ``presetn``. These outputs fall at once, without a clock edge. The second is a two-flop synchronizer in both directions and resets the logic, so that the logic enters and leaves reset on its own clock. The logic therefore enters reset two clock edges after the port falls, and leaves it at the same edge as the port blocking. The fill position and the fill pin register can still take the fall of ``fill_ready``, an edge asynchronous to ``clk``, through the fill handshake, and the logic reset clears them two edges later. The clk side of the register interface takes the APB logic's reset through three more flip-flops of the clk domain. The APB side clears its request toggle only once it sees the clk side in reset, and the clk side leaves reset only after the cleared toggle has passed the synchronizer, so a reset never passes for a request, whatever the ratio of the two clocks.
 
 ``rst_n`` must stay asserted across at least two rising edges of ``clk``, so that the second synchronizer sees it. ``presetn`` must stay asserted for at least four ``pclk`` cycles and four ``clk`` cycles together (44 ns at the specified clocks), so that the APB side sees the clk side in reset before its own reset ends. When both ports are asserted together, as at power-up, ``rst_n`` must be released no earlier than four ``pclk`` cycles and four ``clk`` cycles after ``presetn`` falls, because until then the clk side of the register interface can hold a random request that would load ``FILL_POS``.
 
@@ -317,7 +319,7 @@ Each reset port enters two synchronizers of its own clock domain. The first asse
    * - ``rst_n`` falls in cycle k (is 0 at the end of cycle k)
      - ``fill_ready`` and ``rd_valid`` are 0 from cycle k, so no beat is taken and no read data is given at or after the edge at which the reset is asserted. The logic is reset at the edge that ends cycle k + 2.
    * - ``rst_n`` is asserted
-     - Requests in flight, and requests taken in cycles k and k + 1, give no read data. Beats taken but not yet written are lost. A beat written in slot s reaches the memory only if ``rst_n`` is still 1 at the end of cycle s + 1, and is otherwise lost like a beat not yet written. The fill position, ``ERR_COUNT`` and ``PARITY_SEEN`` return to 0. The memory contents and the configuration are kept.
+     - Requests in flight, and requests taken in cycles k and k + 1, give no read data. Beats taken but not yet written are lost. A beat written in slot s reaches the memory only if ``rst_n`` is still 1 at the end of cycle s + 1, and is otherwise lost like a beat not yet written. The fill position, ``ERR_COUNT`` and ``PARITY_SEEN`` return to 0 at the end of cycle k + 2. A read due in cycle k or k + 1 gives no data but can still count in ``ERR_COUNT`` and ``PARITY_SEEN`` until then. The memory contents and the configuration are kept.
    * - ``rst_n`` rises in cycle c (is 1 from cycle c)
      - Requests in cycles c and c + 1 are ignored and give no read data. A request in cycle c + 2 is the first one served. ``fill_ready`` is 0 in cycles c and c + 1 and 1 from cycle c + 2, so the first beat is taken at the end of cycle c + 2.
    * - ``presetn`` falls
@@ -325,9 +327,9 @@ Each reset port enters two synchronizers of its own clock domain. The first asse
    * - ``presetn`` is asserted
      - Every register returns to its reset value, in the clk domain too (``CTRL``, ``BORDER``, ``TILE0`` and ``TILE1`` as used by requests). The fill position, ``ERR_COUNT``, ``PARITY_SEEN`` and the memory are kept.
    * - ``presetn`` rises in pclk cycle c
-     - ``apb_ready`` is 0 in cycles c and c + 1. A transfer whose setup phase is in cycle c + 1 or later completes normally.
+     - ``apb_ready`` is 0 in cycles c and c + 1. A transfer whose setup phase is in cycle c + 1 is taken in its access phase and completes one cycle later than APB transfers gives. One whose setup phase is in cycle c + 2 or later completes as APB transfers gives.
 
-The configuration used by requests returns to its reset value when the clk side of the register interface enters reset, which is within three ``pclk`` cycles and four ``clk`` cycles after ``presetn`` falls. Software should not rely on requests in that window. A transfer that is under way when ``presetn`` falls may or may not take effect.
+The configuration used by requests returns to its reset value when the clk side of the register interface enters reset, which is within three ``pclk`` cycles and four ``clk`` cycles together after ``presetn`` falls. Software should not rely on requests in that window. A transfer that is under way when ``presetn`` falls takes effect, if at all, before the clk side of the register interface enters reset, and the fill port must stay stopped until then across a ``FILL_POS`` write that ``presetn`` cuts off.
 
 Test
 ----

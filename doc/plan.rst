@@ -262,7 +262,7 @@ The clk side of the register bridge takes the APB logic's reset through a two-fl
 
 ``rst_n`` alone therefore keeps the memory contents and the configuration, and ``presetn`` alone keeps the memory contents, the fill position and buffer, ``ERR_COUNT`` and ``PARITY_SEEN``. Hendaye-VMEM interface, Resets gives the outcome at the ports.
 
-When ``rst_n`` rises in cycle c, both first flops take the 1 at the edge ending cycle c and both second flops at the edge ending cycle c+1, so the port block and the logic reset are released from cycle c+2. The REQ register is still held at the edge ending cycle c+1, so requests in cycles c and c+1 give no data, and a request in cycle c+2 is the first one served. ``fill_ready`` is the AND of its flip-flop and the port block, so it is 1 from cycle c+2. The same count on ``pclk`` holds ``apb_ready`` at 0 through cycle c+1 after ``presetn`` rises in cycle c, and a transfer whose setup phase is in cycle c+1 or later completes normally.
+When ``rst_n`` rises in cycle c, both first flops take the 1 at the edge ending cycle c and both second flops at the edge ending cycle c+1, so the port block and the logic reset are released from cycle c+2. The REQ register is still held at the edge ending cycle c+1, so requests in cycles c and c+1 give no data, and a request in cycle c+2 is the first one served. ``fill_ready`` is the AND of its flip-flop and the port block, so it is 1 from cycle c+2. The same count on ``pclk`` holds ``apb_ready`` at 0 through cycle c+1 after ``presetn`` rises in cycle c, so a transfer whose setup phase is in cycle c+1 is taken in its access phase and completes one cycle later than Hendaye-VMEM interface, APB transfers gives, and one whose setup phase is in cycle c+2 or later completes as that table gives.
 
 When a reset port falls, the port block falls in the same cycle and forces ``fill_ready`` and ``rd_valid``, or ``apb_ready``, to 0 through that AND. No transfer completes at or after the edge at which the reset is asserted. When ``rst_n`` is 0 at the end of cycle k, the logic reset is 0 in cycle k+2 and clears every pipeline register at the edge that ends it. A write in slot s enables its SRAM in cycle s+3, so it reaches the memory only if ``rst_n`` is still 1 at the end of cycle s+1. Each reset port must be held across two rising edges of its clock, so that the logic synchronizer sees it whatever the phase of the falling edge.
 

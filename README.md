@@ -13,7 +13,7 @@ Figures come from the clean build of commit a4a8a40 unless the last column names
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Read latency | 9 cycles, no stalls | 9 cycles | bench test=workload |
-| Access rate, work offered every cycle | 99.9 per 100 cycles or more | 100.01 | bench test=workload |
+| Access rate, work offered every cycle | 99.9 per 100 cycles or more | 100.01, counted as requests offered plus beats taken in a 10,000-cycle window, so beats taken but not yet written at its end count too | bench test=workload |
 | Slice sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice sign-off |
 | Slice setup at SS, hold at FF | 0 ps or better | +1.8 ps, +1.5 ps | slice sign-off |
 | Slice slew, capacitance, fanout | 120 ps data, 60 ps clock | met | slice sign-off |
