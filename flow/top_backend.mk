@@ -67,14 +67,21 @@ $(TOP_BUILD)/eco/eco.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.
 # the nets at the ECO route's markers routed again
 $(TOP_BUILD)/fix/fix.odb: $(TOP_BUILD)/eco/eco.odb flow/vmem_top/fix.tcl
 	mkdir -p $(@D)
-	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/fix.tcl > $(@D)/fix.log 2>&1 \
+	$(top_backend_env) FIX_FROM=eco FIX_STAGE=fix $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/fix.tcl > $(@D)/fix.log 2>&1 \
 	  || { tail -20 $(@D)/fix.log; exit 1; }
 
+# the nets at the slew repair route's markers routed again, a scripted ECO on the routed database
+$(TOP_BUILD)/repair_fix/repair_fix.odb: $(TOP_BUILD)/repair/repair.odb flow/vmem_top/fix.tcl
+	mkdir -p $(@D)
+	$(top_backend_env) FIX_FROM=repair FIX_STAGE=repair_fix $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/fix.tcl \
+	  > $(@D)/fix.log 2>&1 || { tail -20 $(@D)/fix.log; exit 1; }
+
 # the upper power mesh drawn again on the routed top, with wider M8 and M9 straps; no signal is routed there
-# TOP_GRID_FROM names the routed stage: repair, the default, the slew repair on the routed top (Top slew repair on the
-# routed database); route the detailed route without it; fix the hold ECO's route, which missed setup by 1.2 ns where
-# hold buffers were legalized far from their nets (Top routing, Hold ECO)
-TOP_GRID_FROM ?= repair
+# TOP_GRID_FROM names the routed stage: repair_fix, the default, the slew repair on the routed top (Top slew repair on
+# the routed database) with the nets at its route's markers routed again; repair the slew repair's route as it ends;
+# route the detailed route without it; fix the hold ECO's route, which missed setup by 1.2 ns where hold buffers were
+# legalized far from their nets (Top routing, Hold ECO)
+TOP_GRID_FROM ?= repair_fix
 $(TOP_BUILD)/grid/grid.odb: $(TOP_BUILD)/$(TOP_GRID_FROM)/$(TOP_GRID_FROM).odb flow/vmem_top/grid.tcl
 	mkdir -p $(@D)
 	$(top_backend_env) GRID_FROM=$(TOP_GRID_FROM) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/grid.tcl > $(@D)/grid.log 2>&1 \
@@ -104,8 +111,9 @@ $(TOP_GDS) $(TOP_FINAL) &: $(TOP_BUILD)/$(TOP_FINISH_FROM)/$(TOP_FINISH_FROM).od
 	$(top_backend_env) FINISH_STAGE=$(TOP_FINISH_FROM) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_top/finish.tcl > $(@D)/finish.log 2>&1 \
 	  || { tail -20 $(@D)/finish.log; exit 1; }
 
-.PHONY: cts-top route-top repair-top eco-top fix-top grid-top tune-top gds-top
+.PHONY: cts-top route-top repair-top repair-fix-top eco-top fix-top grid-top tune-top gds-top
 repair-top: $(TOP_BUILD)/repair/repair.odb
+repair-fix-top: $(TOP_BUILD)/repair_fix/repair_fix.odb
 eco-top: $(TOP_BUILD)/eco/eco.odb
 fix-top: $(TOP_BUILD)/fix/fix.odb
 grid-top: $(TOP_BUILD)/grid/grid.odb

@@ -6,7 +6,7 @@ set build [file normalize $::env(TOP_BUILD)]
 # so their straps are drawn again here without a new placement or route: 1.8 um wide, 1.2 um apart, at a 6 um pitch.
 # The kit allows 2.0 um at most on M8 and M9, and 1.0 um of spacing between wide straps.
 # Every shape below M8 stays as routed: this stage stops if one differs.
-# GRID_FROM names the routed stage: repair for the slew repair, route, or fix for the hold ECO and its clean-up
+# GRID_FROM names the routed stage: repair_fix or repair for the slew repair, route, or fix for the hold ECO and its clean-up
 set grid_from [expr {[info exists ::env(GRID_FROM)] ? $::env(GRID_FROM) : "route"}]
 read_db $build/$grid_from/$grid_from.odb
 set block [ord::get_db_block]
