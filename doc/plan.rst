@@ -439,6 +439,8 @@ The RTL was frozen at commit 23f39b3. The sign-off runs of the slice and the pla
 
 One change followed, at commit 8a2cee7, for finding 14 of the design review: the logic resets are synchronized in both directions, the asynchronous reset only blocks the port handshakes, and the register bridge orders its two resets. It touches the top's units alone (``vmem_reset_sync``, ``vmem_top``, ``vmem_apb``, ``vmem_config``, ``vmem_fill``, ``vmem_output``), so the hardened slice, its routing and its sign-off stand. The testbench runs that failed on the frozen RTL, and the two further faults that they found in the first version of the change (a replayed ``FILL_POS`` write with ``clk`` slower than ``pclk``, and ``apb_slverr`` without ``apb_ready`` after ``presetn`` fell), are given in Verification.
 
+A second change, at commit 1fc70db, makes the returned mask of ``vmem_slice_bank`` follow the lane count in a build with fewer than 64 lanes, so that a 32-lane build counts parity errors of returned pixels only. At 64 lanes the mask is written as before and the slice synthesizes to the same netlist, so the hardened slice and its layout stand (The 32-lane build's parity flag).
+
 .. list-table::
    :header-rows: 1
 

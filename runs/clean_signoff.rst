@@ -1,6 +1,94 @@
 Sign-off from a clean build
 ===========================
 
+The run of commit ff20a2a
+-------------------------
+
+``make -j 2 signoff SIGNOFF_JOBS=10`` was started at 01:41 on a fresh clone of commit a4516f7 with an empty build folder: the first build with the repair stage's clock step of commit 60b59b1, the returned mask of commit 1fc70db (the same slice netlist at 64 lanes) and the bench of commits 1fc70db and a4516f7. The slice was built to GDS and its views written, and its sign-off passed at 02:07 beside the top's flow. The top's route stage and its detailed route ran without a marker. The slew repair's detailed route ended its 30 passes with one marker::
+
+    violation type: Metal Spacing
+            srcs: net:net42575 net:VSS
+            bbox = (6.2850, 187.9030) - (6.3000, 187.9370) on Layer M3
+
+make went on through the grid, swap and finish stages. Sign-off's timing checks alone (``--only parasitics,slack,clocks,electrical,corners``) on that final database read hold and clock slew met at every corner and mode, and data slew over only at SS; commit ff20a2a removes the three pending rows that no longer cover a miss and narrows the slew row to SS. The marker would fail sign-off's routing check, so commit 9953d2f adds a routing ECO stage, ``repair_fix``, to the default path: fix.tcl, the clean-up of the parked hold ECO, routes again the marker's net and every net on a cell within 2 um of it (230 nets on 120 cells) on the repair stage's database. make was stopped, the clone brought to commit 9953d2f and then ff20a2a, and ``make -j 2 signoff SIGNOFF_JOBS=10`` started again at 03:58 in the same build folder; make ran the slice's sign-off again, with the same verdict, and redid the top from the new stage on. The ECO's database from make and from a run of the same script on a copy of the repair database in a scratch folder, both on 14 threads, were equal byte for byte.
+
+Once the top's final database was written (04:18), make was stopped, ``signoff run signoff/vmem_top.toml -j 10`` was started by hand at 04:24, ``make views clock-wires`` beside it, and the project's own checks by their make target (``make -k own-checks own-checks-bad`` with the variables that ``make signoff`` passes) once the run's parasitics were written. Both levels read ``lock`` as not applicable in the clone, whose folder has no locked limits beside it; ``signoff run --only lock`` in the working checkout passes at both levels.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Failed or open
+   * - ``vmem_slice``
+     - SIGNOFF PASS, 28 checks
+     -
+   * - ``vmem_top``
+     - SIGNOFF OPEN, 28 checks pass
+     - electrical open (data slew at SS, 12 pins)
+
+Tool lines, with the pending row's notes after each open item left out::
+
+    SIGNOFF PASS vmem_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    OPEN  electrical   11 of 13 items passed, 318 s
+            fail slew/func/SS: 12 pins over; worst _60146_/B 0.1302 ns (at most 0.12), _64077_/A 0.1301 ns (at most 0.12)
+            fail slew/shift/SS: 12 pins over; worst _60146_/B 0.1302 ns (at most 0.12), _64077_/A 0.1301 ns (at most 0.12)
+    PASS  slack        42 of 42 items passed, 319 s
+    PASS  routing      5 of 5 items passed, 1014 s
+    PASS  clocks       16 of 16 items passed, 1299 s
+    PASS  drc          3 of 3 items passed, 1677 s
+    SIGNOFF OPEN vmem_top (not signed off): 28 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The slice read setup +1.8 ps at SS and hold +1.5 ps at FF, 11,490 placed cells, a static drop of 0.86% and 33.0 mW at TT, the figures of the run of commit a4a8a40. Its rtl check proves the final slice netlist equal to the RTL with the new returned mask (481 of 481 outputs, 1,350 of 1,350 register next states), and its synthesized netlist equals that of commit 5aa4497 once the ``src`` attributes are left out (The 32-lane build's parity flag).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Figure
+   * - route, global route and repair
+     - 142 nets repaired for slew (256 buffers), 526 hold buffers, setup +0.2 ps and hold +1.9 ps on global-route parasitics, no overflow
+   * - route, detailed route
+     - 0 violations, 32 minutes on 14 threads
+   * - repair (Top slew repair on the routed database)
+     - 397 swaps; clock step: one leaf buffer for 10 registers of ``clknet_4_15_0_clk_regs``, with the one register beyond 20 um of their centre left on its net; 899 slew buffers in 500 nets, 96 hold buffers, 9 more buffers in 7 nets on the second slew pass, 17,089 nets routed again; its route 37 minutes on 14 threads, one marker after 30 passes
+   * - repair_fix, the routing ECO
+     - 230 nets routed again, 0 markers, 17 minutes on 14 threads
+   * - tune, setup step
+     - -143.0 ps at SS on the grid stage's extraction, +2.5 ps after 2,124 swaps to SLVT
+   * - tune, hold steps
+     - -7.2 ps at FF in func, +2.6 ps after 92 swaps; none in shift
+
+The top's sign-off passed every check but electrical: setup +3.7 ps at SS and hold +1.4 ps at FF (func; +2.3 ps in shift), clock slew at most 49.9 ps, gatesim 24 of 24, mutants, LVS, DRC with no marker on the 211 of 1,054 windows that the deck ran on, a static drop of 0.83% on the worse rail (VSS, 5.8 mV), 296.4 mW at TT (an estimate, on the SRAM's typical-only view), no router marker, and record within 2% of runs/signoff.csv. 12 data pins stay over the slew limit at SS, in both modes, worst ``_60146_/B`` at 130.2 ps; TT and FF pass.
+
+Own checks
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - scan shift, slice and top
+     - pass, every chain (nine at the top, each of chains 0 to 7 through its slice's netlist)
+   * - four-state simulation
+     - pass
+   * - targets, slice
+     - fail: clock trunk on M5 and M6 90.6% of 1,412.7 um (M2 28.6, M3 38.0, M4 66.8 um), against 95%; SLVT 9.9%
+   * - targets, top
+     - pass: clock trunk on M6 and M7 95.3% of 4,992.1 um (M2 24.7, M3 41.6, M4 84.2, M5 83.4 um); SLVT 4.3%, channels 8.02 um
+   * - floorplan, top
+     - pass
+   * - flat timing
+     - pass: at SS setup +4 ps and hold +14 ps, at FF setup +197 ps and hold +1 ps
+   * - slice model gap
+     - pass: 4,440 slice inputs at SS and FF, the views read none more than 2.3 ps better than flat timing (hold at SS, ``u_slice_0/fill_data[232]``)
+   * - bad inputs
+     - each of the four failed on its bad input as it should
+
 The run of commit a4a8a40
 -------------------------
 

@@ -58,4 +58,4 @@ The global route keeps the slice's trunks up: outside the gcells at their pins, 
 
 At the top, the trunk check's own traversal (scripts/check_targets.tcl) was repeated on the release database (93.6% of 4,955.0 um, as the check read) and on the repair stage's route. One net holds a fifth of the off-layer wire: ``slice_pair_clock45237``, from its buffer at (229.9, 122.6) um to the clock pins of ``u_slice_2`` and ``u_slice_3`` on the slices' north edge (y 120.7 um). Its global route runs on M6 in the gcell row from y 121.98 to 122.55 um, where the band's VSS and VDD straps on M6 (y 121.87 to 122.54 um, the whole width) leave no track, and the detailed router takes it along the slices' edge on M2 to M5 instead, in the first route and again in the first attempt. The other three pair nets run their M6 in the rows beside the straps and keep 1.9 to 3.2 um off their layers. With that net's detour gone the repair stage's route would read about 93.9%, since the other 41 trunk nets with more than 3 um off M6 and M7 hold 253 um between them, about 6 um each.
 
-The first attempt at the slice is in its route stage from commit 4f39f06 on, and the clean build of commit a4a8a40 read 90.6% of 1,412.7 um on its final slice (M2 28.6, M3 38.0, M4 66.8 um), against 87.2% in the release run. The second and third attempts at the slice and the first two at the top changed no committed script. The third attempt at the top is in its route stage from commit a4a8a40 on: its route reached 95.5%, and the slew repair stage after it took the share to 94.9%, 5.9 um of wire short of 95%. The repair stage routes again every net of a changed cell, clock nets among them, and those nets came back with 36.2 um more on M2 to M5 than the route stage had left. Moving the pair buffers in the tree stage, so that each pair's M6 run lies between the strap rows, has not been run.
+The first attempt at the slice is in its route stage from commit 4f39f06 on, and the clean build of commit a4a8a40 read 90.6% of 1,412.7 um on its final slice (M2 28.6, M3 38.0, M4 66.8 um), against 87.2% in the release run. The second and third attempts at the slice and the first two at the top changed no committed script. The third attempt at the top is in its route stage from commit a4a8a40 on: its route reached 95.5%, and the slew repair stage after it took the share to 94.9%, 5.9 um of wire short of 95%. The repair stage routes again every net of a changed cell, clock nets among them, and those nets came back with 36.2 um more on M2 to M5 than the route stage had left. Moving the pair buffers in the tree stage, so that each pair's M6 run lies between the strap rows, has not been run. The clean build of commit a4516f7, with the repair stage's clock step of commit 60b59b1 and the routing ECO stage of commit 9953d2f, read 95.3% of 4,992.1 um on the final top (M2 24.7, M3 41.6, M4 84.2, M5 83.4 um), over the target, and 90.6% on the same slice as before.

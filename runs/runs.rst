@@ -369,3 +369,47 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      - 100,919 die
      - 69,864 placed
      - clean_signoff.rst
+   * - 1fc70db
+     - vmem_slice and vmem_top
+     - synthesis at 64 and 32 lanes with the returned mask that follows the lane count; the slice at 64 lanes equal to commit 5aa4497's netlist apart from src attributes; bench's twelve runs at 32 lanes pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - slice 7,473 / 7,409, top 49,750 / 42,015
+     - lanes32.rst
+   * - ff20a2a, clean build folder (started on a4516f7)
+     - vmem_slice
+     - make signoff: GDS, views, sign-off SIGNOFF PASS (28 checks; lock not applicable in the clone)
+     - +1.8
+     - 0
+     - +1.5 (FF)
+     - 0
+     - 0
+     - 7,930 die
+     - 11,490 placed
+     - clean_signoff.rst
+   * - a4516f7, clean build folder
+     - vmem_top
+     - make signoff to GDS; the slew repair's route ended with 1 router marker; timing checks alone on that database: hold and clock slew met, 12 slew pins at SS
+     - passes
+     - 0
+     - passes
+     - 0
+     - 1 router marker
+     - 100,919 die
+     - 69,864 placed
+     - clean_signoff.rst
+   * - ff20a2a, clean build folder (started on a4516f7)
+     - vmem_top
+     - make signoff from the routing ECO stage (commit 9953d2f) to GDS, then signoff run by hand: SIGNOFF OPEN, 28 checks pass, electrical open (12 slew pins at SS)
+     - +3.7
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0 router markers; DRC 0 (deck on 211 of 1,054 windows)
+     - 100,919 die
+     - 69,864 placed
+     - clean_signoff.rst
