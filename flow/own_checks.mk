@@ -20,8 +20,9 @@ OWN_SCAN_SLICE ?= netlist
 .PHONY: scan-shift-slice scan-shift-top scan-shift-bad four-state four-state-bad
 .PHONY: flat-timing flat-timing-bad check-targets-slice check-targets-top check-targets-bad check-floorplan-top
 
-own-checks: scan-shift-slice scan-shift-top four-state flat-timing check-targets-slice check-targets-top check-floorplan-top slice-hold-gap
-own-checks-bad: scan-shift-bad four-state-bad flat-timing-bad check-targets-bad
+own-checks: scan-shift-slice scan-shift-top four-state flat-timing check-targets-slice check-targets-top check-floorplan-top slice-hold-gap \
+  clock-slew-slice clock-slew-top
+own-checks-bad: scan-shift-bad four-state-bad flat-timing-bad check-targets-bad clock-slew-bad
 
 # scan shift
 scan-shift-slice: $(OWN_SLICE_DB)
@@ -168,3 +169,47 @@ slice-hold-gap: $(OWN_BUILD)/flat/vmem_slice/netlist.v $(OWN_BUILD)/flat/vmem_to
 	    $(OWN_BUILD)/gap/$${role}_view.txt $(OWN_BUILD)/gap/$${role}_flat.txt || status=1; \
 	done; \
 	exit $$status
+
+# slew on every clock pin against the constraints' clock path limit, in both modes at SS, TT and FF, one session each
+.PHONY: clock-slew-slice clock-slew-top clock-slew-bad
+clock_slew_roles = slow typical fast
+clock-slew-slice: $(OWN_SLICE_DB)
+	mkdir -p $(OWN_BUILD)/clock_slew_slice
+	status=0; \
+	for mode in func shift; do \
+	  for role in $(clock_slew_roles); do \
+	    log=$(OWN_BUILD)/clock_slew_slice/$${mode}_$$role.log; \
+	    CHECK_DB=$< CHECK_LEVEL=vmem_slice CHECK_MODE=$$mode FLOW_ROLE=$$role CHECK_SPEF=$(OWN_SLICE_SPEF) \
+	      CHECK_SCRATCH=$(OWN_BUILD)/clock_slew_slice $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_slew.tcl \
+	      > $$log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|clock_slew|Error)' $$log || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+clock-slew-top: $(OWN_TOP_DB)
+	mkdir -p $(OWN_BUILD)/clock_slew_top
+	status=0; \
+	for mode in func shift; do \
+	  for role in $(clock_slew_roles); do \
+	    log=$(OWN_BUILD)/clock_slew_top/$${mode}_$$role.log; \
+	    CHECK_DB=$< CHECK_LEVEL=vmem_top CHECK_MODE=$$mode FLOW_ROLE=$$role CHECK_SPEF=$(OWN_TOP_SPEF) \
+	      CHECK_LIBS=$(OWN_SLICE_VIEWS)/vmem_slice_$$role.lib CHECK_SCRATCH=$(OWN_BUILD)/clock_slew_top \
+	      $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_slew.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(ok|FAIL|clock_slew|Error)' $$log || { tail -5 $$log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+
+# the SRAMs' clock gates turned back into the RTL's ICGx1
+clock-slew-bad: $(OWN_SLICE_DB)
+	mkdir -p $(OWN_BUILD)/bad
+	CASE_IN=$< CASE_OUT=$(OWN_BUILD)/bad/sram_gate_x1.odb $(OPENROAD) -exit -no_splash -threads $(THREADS) tests/cases/sram_gate_x1.tcl \
+	  > $(OWN_BUILD)/bad/sram_gate_x1.log 2>&1 || { tail -5 $(OWN_BUILD)/bad/sram_gate_x1.log; exit 1; }
+	if CHECK_DB=$(OWN_BUILD)/bad/sram_gate_x1.odb CHECK_LEVEL=vmem_slice CHECK_MODE=func FLOW_ROLE=slow CHECK_SPEF=$(OWN_SLICE_SPEF) \
+	  CHECK_SCRATCH=$(OWN_BUILD)/bad/clock_slew $(OPENROAD) -exit -no_splash -threads $(THREADS) scripts/clock_slew.tcl \
+	  > $(OWN_BUILD)/bad/clock_slew.log 2>&1; then \
+	  echo "clock_slew passed SRAM clock gates of ICGx1"; exit 1; \
+	fi
+	grep '^FAIL clock_slew: vmem_slice func at SS: ' $(OWN_BUILD)/bad/clock_slew.log
+	grep 'u_sram.u_clock_gate.u_icg/GCLK' $(OWN_BUILD)/bad/clock_slew/clock_slew_func_slow.txt
