@@ -15,7 +15,8 @@ $(SLICE_BUILD)/route/route.odb: $(SLICE_BUILD)/cts/cts.odb flow/vmem_slice/route
 	  || { tail -20 $(@D)/route.log; exit 1; }
 
 # timing ECO on the routed slice
-$(SLICE_BUILD)/eco/eco.odb: $(SLICE_BUILD)/route/route.odb flow/vmem_slice/eco.tcl flow/vmem_slice/session.tcl
+$(SLICE_BUILD)/eco/eco.odb: $(SLICE_BUILD)/route/route.odb flow/vmem_slice/eco.tcl flow/vmem_slice/session.tcl flow/clock_network.tcl \
+  $(SLICE_SCRIPTS)
 	mkdir -p $(@D)
 	$(slice_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_slice/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }

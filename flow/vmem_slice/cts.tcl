@@ -52,6 +52,11 @@ foreach inst [$block getInsts] {
   lappend sram_gates [$gate findITerm CLK]
   [$gate findITerm CLK] disconnect
 }
+# an ICGx5 drives the SRAM's 25 fF clock pin with 68 ps of slew at the slow corner, over the constraints' 60 ps
+# clock path limit, and the SLVT ICGx8DC, with 37 ps at that load, drives it instead
+foreach gate $sram_gates {
+  [$gate getInst] swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
+}
 puts "SRAM clock gates: [llength $sram_gates]"
 
 # clock tree

@@ -34,15 +34,40 @@ proc swap_threshold {name master} {
   replace_cell $name $master
 }
 
-# setup from cfg_parity_invert
-# the first of the port's four hold buffers goes to LVT, which gains 15 ps at SS and leaves 37 ps of hold at FF
-swap_threshold hold5383 BUFx2_ASAP7_75t_L
-
-# hold from rst_n to the bank 0 chip enable
-# together the two swaps add 7 ps of hold at FF. _11515_ also lies on the setup path to that pin, which keeps 12 ps at SS,
-# and _11513_ on the one to the bank 7 clock gate, which keeps 6 ps
-swap_threshold _11515_ OAI22x1_ASAP7_75t_R
-swap_threshold _11513_ INVx1_ASAP7_75t_R
+# clock leaf drivers to SLVT
+# a leaf buffer that drives thirty registers over 30 to 40 um reads up to 61 ps of slew at its far registers at SS,
+# over the 60 ps clock net limit, and its SLVT twin drives the same wires harder; the stage times the routed slice on
+# its own extraction at SS and swaps the driver of every clock net with a clock pin over ECO_CLOCK_SLEW ps
+set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 58.0}]
+set ::clock_tree_built 1
+read_sdc $flow_dir/func.sdc
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+file mkdir $build/eco
+write_spef $build/eco/route.spef
+read_spef $build/eco/route.spef
+source [file join $flow_dir .. clock_network.tcl]
+set drivers {}
+dict for {name pin} [clock_network_pins] {
+  if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $clock_slew_limit} continue
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    puts [format "%s at %.1f ps: driven from a port, left alone" $name $slew]
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> stem]} {
+    dict set drivers [get_full_name $cell] ${stem}SL
+  }
+  puts [format "%s at %.1f ps, driven by %s (%s)" $name $slew [get_full_name $cell] [get_property $cell ref_name]]
+}
+dict for {name master} $drivers {
+  swap_threshold $name $master
+}
+puts "clock leaf drivers to SLVT: [dict size $drivers]"
 
 check_placement -verbose
 if {![design_is_routed]} {
