@@ -14,9 +14,14 @@ $(SLICE_BUILD)/route/route.odb: $(SLICE_BUILD)/cts/cts.odb flow/vmem_slice/route
 	$(slice_env) $(OPENROAD) -exit -no_splash -threads $(ROUTE_THREADS) flow/vmem_slice/route.tcl > $(@D)/route.log 2>&1 \
 	  || { tail -20 $(@D)/route.log; exit 1; }
 
+# parasitics of the routed slice, in a session of their own
+$(SLICE_BUILD)/route/route.spef: $(SLICE_BUILD)/route/route.odb flow/vmem_slice/extract.tcl flow/vmem_slice/session.tcl
+	$(slice_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_slice/extract.tcl > $(SLICE_BUILD)/route/extract.log 2>&1 \
+	  || { tail -20 $(SLICE_BUILD)/route/extract.log; exit 1; }
+
 # timing ECO on the routed slice
-$(SLICE_BUILD)/eco/eco.odb: $(SLICE_BUILD)/route/route.odb flow/vmem_slice/eco.tcl flow/vmem_slice/session.tcl flow/clock_network.tcl \
-  $(SLICE_SCRIPTS)
+$(SLICE_BUILD)/eco/eco.odb: $(SLICE_BUILD)/route/route.odb $(SLICE_BUILD)/route/route.spef flow/vmem_slice/eco.tcl \
+  flow/vmem_slice/session.tcl flow/clock_network.tcl $(SLICE_SCRIPTS)
 	mkdir -p $(@D)
 	$(slice_env) $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/vmem_slice/eco.tcl > $(@D)/eco.log 2>&1 \
 	  || { tail -20 $(@D)/eco.log; exit 1; }

@@ -37,16 +37,12 @@ proc swap_threshold {name master} {
 # clock leaf drivers to SLVT
 # a leaf buffer that drives thirty registers over 30 to 40 um reads up to 61 ps of slew at its far registers at SS,
 # over the 60 ps clock net limit, and its SLVT twin drives the same wires harder; the stage times the routed slice on
-# its own extraction at SS and swaps the driver of every clock net with a clock pin over ECO_CLOCK_SLEW ps
+# the route's extraction (extract.tcl) at SS and swaps the driver of every clock net with a clock pin over ECO_CLOCK_SLEW ps
 set clock_slew_limit [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 58.0}]
 set ::clock_tree_built 1
 read_sdc $flow_dir/func.sdc
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $build/eco
-write_spef $build/eco/route.spef
-read_spef $build/eco/route.spef
+read_spef $build/route/route.spef
 source [file join $flow_dir .. clock_network.tcl]
 set drivers {}
 dict for {name pin} [clock_network_pins] {
