@@ -66,11 +66,13 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -repair_clock_nets
 
 # clock port buffer
-# the tree's first buffers sit in the middle of the slice, and the port's driver gave 160 ps of slew over that wire
+# the tree's first buffers sit in the middle of the slice, and the port's driver gave 160 ps of slew over that wire;
+# the buffer is a BUFx12, which drives as a BUFx12f does with half its input capacitance, since behind the port's
+# BUFx2 and 5 fF load the BUFx12f's 2.3 fF put 60.2 ps on its own input at SS, over the 60 ps clock net limit
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box [$clock_pin getBBox]
 set dbu [$block getDbUnitsPerMicron]
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets clk] -buffer_name clock_port_buffer -net_name clk_port \
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets clk] -buffer_name clock_port_buffer -net_name clk_port \
   -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) - 2.0}]]
 
 # ungated leaf nets: reached from the clock port through buffers alone, and driving register clock pins

@@ -65,6 +65,11 @@ dict for {name master} $drivers {
 }
 puts "clock leaf drivers to SLVT: [dict size $drivers]"
 
+# hold from rst_n to the bank 3 chip enable
+# on the route's extraction the path keeps 0.9 ps of hold at FF; the AO21 that drives the chip enable goes to RVT,
+# which lifts it above the slice's worst hold of 5.1 ps at FF and leaves setup at SS at +5.6 ps
+swap_threshold _11560_ AO21x2_ASAP7_75t_R
+
 check_placement -verbose
 if {![design_is_routed]} {
   error "nets left unrouted"

@@ -12,9 +12,6 @@ set_case_analysis 0 [get_ports scan_en]
 # write_timing_model counts the input driver into every arc, so the views are written with no_input_driver set
 if {![info exists ::no_input_driver]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
-  # the top's clock tree drives each slice's clock pin from a BUFx12f_ASAP7_75t_L pair buffer,
-  # where a BUFx2 would put 61 ps of slew on the clock port at SS, over the 60 ps clock net limit
-  set_driving_cell -lib_cell BUFx12f_ASAP7_75t_L -pin Y [get_ports clk]
 }
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
