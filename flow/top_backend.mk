@@ -33,7 +33,7 @@ $(TOP_BUILD)/route/route.spef: $(TOP_BUILD)/route/route.odb flow/vmem_top/extrac
 # slew and clock-slew ECO on the routed top, timed on that extraction at SS, TT and FF
 SLICE_TYPICAL_LIB ?= $(patsubst %_slow.lib,%_typical.lib,$(SLICE_LIB))
 $(TOP_BUILD)/repair/placed.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/route.spef flow/vmem_top/repair.tcl \
-  flow/vmem_top/correlated_rc.tcl $(TOP_SCRIPTS) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB)
+  flow/clock_network.tcl flow/vmem_top/correlated_rc.tcl $(TOP_SCRIPTS) $(SLICE_LIB) $(SLICE_TYPICAL_LIB) $(SLICE_FAST_LIB)
 	mkdir -p $(@D)
 	$(top_backend_env) $(OPENROAD) -exit -no_splash -threads $(TOP_ROUTE_THREADS) flow/vmem_top/repair.tcl > $(@D)/repair.log 2>&1 \
 	  || { tail -20 $(@D)/repair.log; exit 1; }

@@ -67,10 +67,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L \
 
 # clock port buffers
 # the clock pins sit on the south edge, 120 um below the band where the trees start, and the tree builder's own
-# repair strung seven buffers (150 ps) along that wire, so the port buffer drives it and buffers go in every 100 um at most
+# repair strung seven buffers (150 ps) along that wire, so the port buffer drives it and buffers go in every 100 um at most;
+# each is a BUFx12, which drives as a BUFx12f does with half its input capacitance, since behind the port's BUFx2 and
+# 5 fF load a BUFx12f's 2.3 fF put 60.2 ps on its own input at SS in the slice, over the 60 ps clock net limit
 foreach port {clk pclk} {
   set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets $port] -buffer_name ${port}_port_buffer \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets $port] -buffer_name ${port}_port_buffer \
     -net_name ${port}_port -location [list [expr {[$pin_box xMin] / double($dbu)}] [expr {[$pin_box yMin] / double($dbu) + 2.0}]]
 }
 
@@ -101,6 +103,26 @@ foreach pair {{0 1} {2 3} {4 5} {6 7}} {
   set y [expr {$y0 < $band_y ? $y0 + 2.0 : $y0 - 2.0}]
   insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets slice_clock] -load_pins $pins \
     -buffer_name slice_pair_buffer -net_name slice_pair_clock -location [list [expr {($x0 + $x1) / 2.0}] $y]
+}
+
+# the pair buffers stand on the band's two edges, the west pairs above each other and the east pairs too, so the
+# centre buffer drives one buffer in the band's middle on each side, and each of those the two pair buffers of its
+# side: one net from the centre to all four, 330 um of wire, put 95 ps of slew on the far pair buffers' inputs at TT,
+# over the 60 ps clock net limit; with a repeater half way to each side buffer as well, the slices' registers came
+# 111 ps after the top's register mean even from the earliest tap
+set sides {}
+foreach inst [$block getInsts] {
+  if {![string match slice_pair_buffer* [$inst getName]]} continue
+  lassign [pin_location [$inst findITerm A]] x y
+  dict lappend sides [expr {$x < $band_x ? "west" : "east"}] [list [$inst getName] $x]
+}
+foreach side {west east} {
+  set loads [dict get $sides $side]
+  if {[llength $loads] != 2} { error "[llength $loads] slice pair buffers on the $side side, expected 2" }
+  set side_x [expr {([lindex $loads 0 1] + [lindex $loads 1 1]) / 2.0}]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [get_nets slice_clock] \
+    -load_pins [lmap load $loads {get_pins [lindex $load 0]/A}] \
+    -buffer_name slice_side_buffer_$side -net_name slice_side_clock_$side -location [list $side_x $band_y]
 }
 
 # the slice buffer then moves down the way from the clock port buffer to the first clock gate, one net at a time,

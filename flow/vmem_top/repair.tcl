@@ -6,14 +6,14 @@ source $platform/liberty_suppressions.tcl
 
 # slew and clock-slew ECO on the routed top
 # Extraction reads the routed top's long nets slower than the global route's estimate that the route stage repaired
-# them against (Parasitic correlation), so sign-off finds data pins over the 120 ps slew limit at every corner, and
-# clock pins over the 60 ps limit at TT where a leaf buffer drives a distant group of registers. This stage times
-# the routed top on its own extraction at SS, TT and FF, swaps the drivers of nets over the limit to SLVT (no wire
-# changes), buffers what is left, gives each distant register group of a clock net a buffer of its own, and routes
-# the changed nets again. The repair sizes its buffering with the correlation's wire values, which read no better
+# them against (Parasitic correlation), so it finds data pins over the 120 ps slew limit at every corner, and clock
+# pins over the 60 ps clock path limit where a clock wire runs to a distant group of loads. This stage times the
+# routed top on its own extraction at SS, TT and FF, swaps the drivers of nets over the limit to SLVT (no wire
+# changes), buffers what is left, gives each distant group of loads on a clock net a repeater half way to it, and
+# routes the changed nets again. The repair sizes its buffering with the correlation's wire values, which read no better
 # than extraction, and keeps REPAIR_SLEW_MARGIN percent of the limit for the detours of the new wires.
 set slew_margin [expr {[info exists ::env(REPAIR_SLEW_MARGIN)] ? $::env(REPAIR_SLEW_MARGIN) : 5}]
-set clock_slew_target [expr {[info exists ::env(REPAIR_CLOCK_SLEW)] ? $::env(REPAIR_CLOCK_SLEW) : 64.0}]
+set clock_slew_target [expr {[info exists ::env(REPAIR_CLOCK_SLEW)] ? $::env(REPAIR_CLOCK_SLEW) : 58.0}]
 set clock_reach [expr {[info exists ::env(REPAIR_CLOCK_REACH)] ? $::env(REPAIR_CLOCK_REACH) : 20.0}]
 set hold_margin [expr {[info exists ::env(REPAIR_HOLD_MARGIN)] ? $::env(REPAIR_HOLD_MARGIN) : 3.0}]
 
@@ -129,42 +129,48 @@ foreach name [slew_violators] {
 }
 puts "repair: $swaps drivers of nets over the slew limit to SLVT"
 
-# clock nets with a register pin over REPAIR_CLOCK_SLEW at any corner: the registers on it that lie farther than
-# REPAIR_CLOCK_REACH um from the net's driver and within that reach of their group's centre get a leaf buffer at the
-# centre, and the tree's own buffers stay as they are. Where a leaf wire is that long, its resistance sets the slew,
-# and SS reads it a few ps above TT, where the 60 ps limit is judged (74.2 against 70.2 ps on the worst pin of the
-# clean sign-off run), so 64 ps at SS stands for the limit. At 58 ps the seventh run of this stage also delayed three
-# u_request.fill_clk leaf nets that were within the limit, and their registers missed hold by up to 12.9 ps at FF.
-# report_check_types leaves clock pins out, so each register's clock pin is read directly.
+# clock nets with a clock pin over REPAIR_CLOCK_SLEW at any corner
+# The constraints' 60 ps clock path limit holds on every pin of the clock network at every corner: register clock pins,
+# and the inputs of the tree's buffers, clock gates and slices. report_check_types leaves clock pins out, so each pin
+# is read directly. Where a clock wire is long, its resistance sets the slew, and a buffer at the far end only moves
+# the slew to its own input, so the loads that lie farther than REPAIR_CLOCK_REACH um from the net's driver and within
+# that reach of their group's centre get a repeater half way between the driver and that centre, which halves the wire
+# on each side. The limit holds at SS, and 58 ps keeps a margin for the wires that the stage routes again.
+source [file join $flow_dir .. clock_network.tcl]
 set clock_buffers 0
 set nets [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
+dict for {name pin} [clock_network_pins] {
+  if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} continue
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew <= $clock_slew_target} continue
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net ne ""} { dict set nets [get_full_name $net] 1 }
+  if {$slew > $clock_slew_target} {
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+    puts [format "repair: clock pin %s at %.1f ps" $name $slew]
+  }
 }
-puts "repair: [dict size $nets] clock nets with a register over $clock_slew_target ps"
+puts "repair: [dict size $nets] clock nets with a clock pin over $clock_slew_target ps"
 proc location {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   if {!$found} { error "no location for [get_full_name $pin]" }
   return [list $x $y]
 }
-foreach name [dict keys $nets] {
-  set net [get_nets $name]
+dict for {name net} $nets {
   set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] == 0} {
+    puts "repair: clock net $name is driven from a port, left alone"
+    continue
+  }
   if {[llength $driver] != 1} { error "clock net $name has [llength $driver] drivers" }
   lassign [location $driver] dx dy
   set loads {}
   foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-    if {[get_property $pin lib_pin_name] ne "CLK"} continue
+    if {![sta::is_clock $pin]} continue
     lassign [location $pin] x y
     if {abs($x - $dx) + abs($y - $dy) <= $clock_reach * $dbu} continue
     lappend loads [list $pin $x $y]
   }
-  # the group is the registers within REPAIR_CLOCK_REACH um of its own centre, found again until it holds still: in
-  # the clean build of commit a4a8a40 one register of clknet_4_15_0_clk_regs lay 44 um west of the others' centre,
-  # and the new buffer's spur to it put 85 ps of slew on its clock pin at FF and its hold 27 ps short
+  # the group is the loads within REPAIR_CLOCK_REACH um of its own centre, found again until it holds still, so that
+  # a load far from the others keeps its own wire (44 um west of the others' centre on clknet_4_15_0_clk_regs)
   while {[llength $loads]} {
     set sx 0
     set sy 0
@@ -180,25 +186,26 @@ foreach name [dict keys $nets] {
       if {abs($x - $cx) + abs($y - $cy) <= $clock_reach * $dbu} { lappend kept $load }
     }
     if {[llength $kept] == [llength $loads]} break
-    puts "repair: clock net $name, [expr {[llength $loads] - [llength $kept]}] registers too far from the group's centre stay on the net"
+    puts "repair: clock net $name, [expr {[llength $loads] - [llength $kept]}] loads too far from the group's centre stay on the net"
     set loads $kept
   }
   if {[llength $loads] == 0} {
-    puts "repair: clock net $name has no group of registers farther than $clock_reach um from its driver, left alone"
+    puts "repair: clock net $name has no group of loads farther than $clock_reach um from its driver, left alone"
     continue
   }
-  set x [expr {$cx / double($dbu)}]
-  set y [expr {$cy / double($dbu)}]
+  set x [expr {($dx + $cx) / 2.0 / $dbu}]
+  set y [expr {($dy + $cy) / 2.0 / $dbu}]
   set loads [lmap load $loads {lindex $load 0}]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name repair_clkbuf -net_name ${name}_repair
+  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name repair_clkbuf -net_name clock_repair
   incr clock_buffers
-  puts "repair: clock net $name, [llength $loads] pins, leaf buffer at ([format %.1f $x], [format %.1f $y])"
+  puts [format "repair: clock net %s, %d loads, repeater at (%.1f, %.1f), their centre at (%.1f, %.1f)" $name \
+    [llength $loads] $x $y [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
 }
 foreach net [$block getNets] {
   if {[string match *_repair* [$net getName]]} { $net setSigType CLOCK }
 }
-puts "repair: $clock_buffers clock leaf buffers"
+puts "repair: $clock_buffers clock repeaters"
 
 # the weakest buffers left out: in the seventh run, pairs of BUFx2 on the read data from u_slice_7 reached 114 ps
 # of slew and took 158 ps of its worst setup path
