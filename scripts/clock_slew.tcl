@@ -66,7 +66,7 @@ if {[llength $missing]} {
   puts "FAIL clock_slew: no clock path limit on [join $missing {, }]"
   incr failures
 }
-set limit [expr {[dict size $limits] ? min([join [dict values $limits] ,]) : 0}]
+set limit [expr {[dict size $limits] ? [tcl::mathfunc::min {*}[dict values $limits]] : 0}]
 
 # every pin of the clock network
 source $project_root/flow/clock_network.tcl
