@@ -123,7 +123,7 @@ Clocks
      - 10 ns
      - 27 ps and 8 ps
 
-``pclk`` is asynchronous to ``clk``, and no ratio between the two is assumed (Hendaye-VMEM interface, Resets). Every path from one domain to the other enters a two-flop synchronizer of the register bridge or carries data held stable while a toggle crosses. The constraints bound each crossing to 909 ps and check no hold on it. Timing applies 5% on-chip variation, early and late, to cells and nets at every corner, and 8% aging to late cell delays at SS and to late clock cells at FF (``flow/corner.sdc``). Transitions are limited to 120 ps on data and 60 ps on clocks. Setup is closed at SS (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C), and power is taken at TT (0.70 V, 25 C). ASAP7 has one set of RC rules, which every corner uses.
+``pclk`` is asynchronous to ``clk``, and no ratio between the two is assumed (Hendaye-VMEM interface, Resets). Every path from one domain to the other enters a two-flop synchronizer of the register bridge or carries data held stable while a toggle crosses. The constraints bound each crossing to 909 ps and check no hold on it. Timing applies 5% on-chip variation, early and late, to cells and nets at every corner, and 8% aging to late cell delays at SS and to late clock cells at FF (``flow/corner.sdc``). Transitions are limited to 120 ps on data and 60 ps on clocks, the clock limit on every pin of the clock network: the inputs and outputs of the trees' buffers and clock gates as well as the register, SRAM and slice clock pins. Sign-off's electrical check does not report clock pins, so the project's own check reads them (``make clock-slew-slice clock-slew-top``; Clock net slew on every clock pin). Setup is closed at SS (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C), and power is taken at TT (0.70 V, 25 C). ASAP7 has one set of RC rules, which every corner uses.
 
 Insertion delay
 ~~~~~~~~~~~~~~~

@@ -1,6 +1,46 @@
 Sign-off from a clean build
 ===========================
 
+The build of commit e8dc393
+---------------------------
+
+Not a build from an empty folder. On a new machine, ``make -j 2 gds-slice views-slice`` built the slice of commit 1aa3b02 with the first form of commit a478e6a's changes; later trials of the slice ran in scratch folders (runs/clock_path_slew.rst). The slice of commit 3fba752 was then built by ``make SLICE_BUILD=<scratch folder> gds-slice views-slice`` from its global placement on (the synthesized netlist and the stages before global placement are unchanged), and brought into the build folder with rsync. Commits 3fba752 and e8dc393 were made after those stages had run, on inputs of the same content, so the stages' outputs were touched in their order, and the slice views were written again in the build folder by ``make -j 3 views-slice``. The top was built by ``make gds-top`` from an empty top folder on commit e8dc393, from 06:45. ``signoff run signoff/vmem_slice.toml -j 8`` was run by hand beside it, and the slice's own clock slew check by its make target on that run's parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Failed or open
+   * - ``vmem_slice``
+     - SIGNOFF PASS, 29 checks
+     -
+   * - ``vmem_top``
+     - not yet judged
+     - the build was in its repair stage's detailed route when this was written
+
+Tool line::
+
+    SIGNOFF PASS vmem_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The slice read setup +0.9 ps at SS and hold +5.1 ps at FF, 33.1 mW at TT, DRC with no judged marker on the 36 of 91 windows that the deck ran on, and gatesim 24 of 24. Its own clock slew check on the sign-off run's parasitics read at most 55.1 ps at SS (``rd_data[246]$_DFF_P_/CLK``), 45.9 ps at TT and 43.1 ps at FF over 1,806 clock pins in both modes, and its bad input (the SRAM clock gates as ICGx1) failed with 16 pins over.
+
+The top's stages so far:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Figure
+   * - tree
+     - slice branch with a side buffer west and east; the slices' registers 111.1 ps after the top's register mean from the earliest tap; setup -6.3 ps and hold +0.8 ps on placement estimates
+   * - route, global route and repair
+     - setup -13.9 ps and hold +1.7 ps on global-route parasitics
+   * - route, detailed route
+     - 0 violations
+   * - repair, on the route's extraction
+     - 1,050 pins over the slew limit and 86 clock pins over 58 ps at some corner before it (worst ``clkbuf_leaf_33_u_fill.pin_clk/A`` at 77.4 ps; no slice branch pin among them); 390 swaps, 9 clock repeaters, 22,274 nets routed again
+
 The run of commit ff20a2a
 -------------------------
 
