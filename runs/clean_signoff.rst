@@ -4,7 +4,7 @@ Sign-off from a clean build
 The build of commit e8dc393
 ---------------------------
 
-Not a build from an empty folder. On a new machine, ``make -j 2 gds-slice views-slice`` built the slice of commit 1aa3b02 with the first form of commit a478e6a's changes; later trials of the slice ran in scratch folders (runs/clock_path_slew.rst). The slice of commit 3fba752 was then built by ``make SLICE_BUILD=<scratch folder> gds-slice views-slice`` from its global placement on (the synthesized netlist and the stages before global placement are unchanged), and brought into the build folder with rsync. Commits 3fba752 and e8dc393 were made after those stages had run, on inputs of the same content, so the stages' outputs were touched in their order, and the slice views were written again in the build folder by ``make -j 3 views-slice``. The top was built by ``make gds-top`` from an empty top folder on commit e8dc393, from 06:45. ``signoff run signoff/vmem_slice.toml -j 8`` was run by hand beside it, and the slice's own clock slew check by its make target on that run's parasitics.
+Not a build from an empty folder. On a new machine, ``make -j 2 gds-slice views-slice`` built the slice of commit 1aa3b02 with the first form of commit a478e6a's changes; later trials of the slice ran in scratch folders (Clock net slew on every clock pin). The slice of commit 3fba752 was then built by ``make SLICE_BUILD=<scratch folder> gds-slice views-slice`` from its global placement on (the synthesized netlist and the stages before global placement are unchanged), and brought into the build folder with rsync. Commits 3fba752 and e8dc393 were made after those stages had run, on inputs of the same content, so the stages' outputs were touched in their order, and the slice views were written again in the build folder by ``make -j 3 views-slice``. The top was built by ``make gds-top`` from an empty top folder on commit e8dc393, from 06:45 to 10:16. ``signoff run signoff/vmem_top.toml -j 12`` was then run by hand, and the top's own clock slew check, its target checks and flat timing by hand and by their make targets on that run's parasitics. ``signoff run signoff/vmem_slice.toml -j 8`` was run by hand beside it, and the slice's own clock slew check by its make target on that run's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -16,8 +16,8 @@ Not a build from an empty folder. On a new machine, ``make -j 2 gds-slice views-
      - SIGNOFF PASS, 29 checks
      -
    * - ``vmem_top``
-     - not yet judged
-     - the build was in its repair stage's detailed route when this was written
+     - not final when this was written: every check but drc had run
+     - electrical (data slew at every corner), slack (setup at SS, hold at FF in both modes), clocks (register clock slew at TT); drc still running
 
 Tool line::
 
@@ -39,7 +39,33 @@ The top's stages so far:
    * - route, detailed route
      - 0 violations
    * - repair, on the route's extraction
-     - 1,050 pins over the slew limit and 86 clock pins over 58 ps at some corner before it (worst ``clkbuf_leaf_33_u_fill.pin_clk/A`` at 77.4 ps; no slice branch pin among them); 390 swaps, 9 clock repeaters, 22,274 nets routed again
+     - 1,050 pins over the slew limit and 86 clock pins over 58 ps at some corner before it (worst ``clkbuf_leaf_33_u_fill.pin_clk/A`` at 77.4 ps; no slice branch pin among them); 390 swaps, 9 clock repeaters, 61 pins over the slew limit after it with the new nets unestimated; 22,274 nets routed again, 0 violations at the end of its detailed route
+   * - repair_fix, the routing ECO
+     - 0 markers to route again
+   * - tune
+     - setup -150.0 ps at SS on the grid stage's extraction, -13.2 ps after 3,566 swaps; hold in func -18.3 ps at FF, -15.6 ps after 466 swaps; none in shift
+   * - final
+     - setup -13.2 ps (TNS -21.0 ps) at SS on the finish stage's extraction
+
+Tool lines of the top's sign-off run, the pending notes left out::
+
+    FAIL  electrical   7 of 13 items passed, 556 s
+            fail slew/func/TT: 9 pins over; worst u_slice_3/fill_data[72] 0.149 ns (at most 0.12), wire50770/A 0.1437 ns (at most 0.12)
+            fail slew/func/FF: 13 pins over; worst u_slice_3/fill_data[72] 0.1431 ns (at most 0.12), wire50770/A 0.1381 ns (at most 0.12)
+            fail slew/func/SS: 62 pins over; worst u_slice_3/fill_data[72] 0.1607 ns (at most 0.12), wire50770/A 0.1556 ns (at most 0.12)
+    FAIL  slack        39 of 42 items passed, 564 s
+            fail setup/func/SS: -0.008525 ns (at least 0), u_slice_0/rd_data[8] to u_output.g_lane[24].choice[24]$_DFF_P_/D; 1 of 18888 endpoints miss, by 0.008525 ns in all
+            fail hold/func/FF: -0.01036 ns (at least 0), fill_data[525] to u_fill.pin_data[525]$_DFF_P_/D; 85 of 18882 endpoints miss, by 0.3268 ns in all
+            fail hold/shift/FF: -0.01036 ns (at least 0), fill_data[525] to u_fill.pin_data[525]$_DFF_P_/D; 85 of 18882 endpoints miss, by 0.3268 ns in all
+    FAIL  clocks       14 of 16 items passed, 2549 s
+            fail slew/func/TT: 72.432 ps (at most 60), u_request.ctl_fill_data[682]$_DFF_P_/CLK; 13 of 7223 pins over
+    PASS  routing      5 of 5 items passed, 2025 s
+    PASS  gatesim      24 of 24 items passed, 1629 s
+    PASS  mutants      2 of 2 items passed, 2689 s
+
+The shift mode's slew and clocks items read as func's. Every other check passed but drc, which was still running when this was written. The pending rows for the new misses were written after the run, so the run itself reads them as failures.
+
+Own checks on this build: clock slew (Clock net slew on every clock pin) fails at the top at every corner and passes in the slice; the targets pass but for the clock trunk shares (slice 91.0% of 1,414.6 um on M5 and M6, top 91.6% of 5,188.8 um on M6 and M7, against 95%) with SLVT at 10.0% and 6.4%; flat timing fails with setup -6 ps at SS (read data out of the slices into ``u_output``) and hold -10 ps at FF (the ``fill_data`` paths), with hold +12 ps at SS and setup +194 ps at FF. Scan shift, four-state simulation, the floorplan check and the slice model gap were not run on this build.
 
 The run of commit ff20a2a
 -------------------------

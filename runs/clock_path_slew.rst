@@ -45,4 +45,24 @@ The top
 Results
 -------
 
-Not yet recorded: the clean build of these changes had not finished when this was written.
+The build of commit e8dc393 (Sign-off from a clean build, The build of commit e8dc393), own check on sign-off's parasitics of each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - SS
+     - TT
+     - FF
+   * - ``vmem_slice``, func and shift, 1,806 clock pins
+     - at most 55.1 ps
+     - at most 45.9 ps
+     - at most 43.1 ps
+   * - ``vmem_top``, func and shift, 8,053 clock pins
+     - 18 over, worst ``u_request.ctl_fill_data[682]$_DFF_P_/CLK`` 82.4 ps
+     - 13 over, worst the same pin at 72.4 ps
+     - 10 over, worst the same pin at 69.7 ps
+
+The slice meets the limit everywhere. At the top no pin of the slice branch or of the clock ports is over the limit any more. Every pin over is a register clock pin of ``u_request.ctl_fill_data`` or, at SS alone, an input of a ``u_fill.pin_clk`` leaf buffer (``clkbuf_leaf_35_u_fill.pin_clk/A``, ``clkbuf_leaf_0_u_fill.pin_clk/A``). Before the repair stage, on the route's extraction, the ``ctl_fill_data`` pins read up to 64.6 ps at some corner and the stage's clock step put a repeater on two ``u_request.fill_clk`` leaf nets; the wires that the stage routed again came back longer, and the final top reads them higher than before it. Sign-off's clocks check, which reads register clock pins at TT, gives the same figure: 13 of 7,223 pins over, worst ``u_request.ctl_fill_data[682]$_DFF_P_/CLK`` at 72.432 ps, in both modes.
+
+The build also lost timing and data slew against the clean build of commit ff20a2a. Sign-off reads setup -8.5 ps at SS on one endpoint (``u_slice_0/rd_data[8]`` into ``u_output``), hold -10.4 ps at FF on 85 endpoints (``fill_data`` ports into ``u_fill.pin_data``), and data slew over 120 ps at every corner (62 pins at SS, 9 at TT, 13 at FF, worst ``u_slice_3/fill_data[72]`` at 160.7 ps). One cause was read from the paths: the worst hold path, ``fill_data[525]`` into ``u_fill.pin_data[525]``, is captured through ``repair_clkbuf50507``, a repeater that the clock step put on ``clknet_2_2_0_u_fill.pin_clk``, which adds 24 ps to the capture clock at FF, and the threshold swaps have nothing to swap on a path from a port. The clock step put repeaters on three ``u_fill.pin_clk`` nets. Not measured against the earlier build, and so only suspected: the repair stage routed 22,274 nets again (17,089 in the build of commit ff20a2a), and the slices' registers came 111 ps after the top's register mean even from the earliest tap. No further run was made in this session: each needs the top's flow from the tree or the repair stage on, about three hours.

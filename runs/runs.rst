@@ -413,3 +413,36 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      - 100,919 die
      - 69,864 placed
      - clean_signoff.rst
+   * - a478e6a, scratch folder
+     - vmem_slice
+     - the ECO stage extracted and then saved; sign-off's routing check found 10,503 faults, and its sdc check failed the BUFx12f driver on clk
+     -
+     -
+     -
+     - 0
+     - 10,503 routing faults
+     - 7,930 die
+     -
+     - clock_path_slew.rst
+   * - 3fba752, scratch folder, brought into the build folder
+     - vmem_slice
+     - make from global placement to GDS and views, sign-off by hand: SIGNOFF PASS (29 checks); clock pins at most 55.1 ps at SS
+     - +0.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 7,930 die
+     - 11,471 placed
+     - clean_signoff.rst
+   * - e8dc393, empty top folder
+     - vmem_top
+     - make gds-top, sign-off by hand: electrical, slack and clocks fail, drc not finished when recorded; clock pins up to 72.4 ps at TT (own check)
+     - -8.5
+     - -8.5
+     - -10.4 (FF)
+     - 0
+     - 0 router markers
+     - 100,919 die
+     - 70,434 placed
+     - clean_signoff.rst
