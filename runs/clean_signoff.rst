@@ -16,8 +16,8 @@ Not a build from an empty folder. On a new machine, ``make -j 2 gds-slice views-
      - SIGNOFF PASS, 29 checks
      -
    * - ``vmem_top``
-     - not final when this was written: every check but drc had run
-     - electrical (data slew at every corner), slack (setup at SS, hold at FF in both modes), clocks (register clock slew at TT); drc still running
+     - SIGNOFF FAIL, 27 checks pass
+     - electrical (data slew at every corner), slack (setup at SS, hold at FF in both modes), clocks (register clock slew at TT)
 
 Tool line::
 
@@ -63,7 +63,11 @@ Tool lines of the top's sign-off run, the pending notes left out::
     PASS  gatesim      24 of 24 items passed, 1629 s
     PASS  mutants      2 of 2 items passed, 2689 s
 
-The shift mode's slew and clocks items read as func's. Every other check passed but drc, which was still running when this was written. The pending rows for the new misses were written after the run, so the run itself reads them as failures.
+The shift mode's slew and clocks items read as func's. Every other check passed, drc on the 211 of 1,054 windows that its deck ran on (3,369 s). Verdict line::
+
+    SIGNOFF FAIL vmem_top (not signed off): 27 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The power check read 296.8 mW at TT. The pending rows for the new misses were written after the run, so the run itself reads them as failures.
 
 Own checks on this build: clock slew (Clock net slew on every clock pin) fails at the top at every corner and passes in the slice; the targets pass but for the clock trunk shares (slice 91.0% of 1,414.6 um on M5 and M6, top 91.6% of 5,188.8 um on M6 and M7, against 95%) with SLVT at 10.0% and 6.4%; flat timing fails with setup -6 ps at SS (read data out of the slices into ``u_output``) and hold -10 ps at FF (the ``fill_data`` paths), with hold +12 ps at SS and setup +194 ps at FF. Scan shift, four-state simulation, the floorplan check and the slice model gap were not run on this build.
 

@@ -437,7 +437,7 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      - clean_signoff.rst
    * - e8dc393, empty top folder
      - vmem_top
-     - make gds-top, sign-off by hand: electrical, slack and clocks fail, drc not finished when recorded; clock pins up to 72.4 ps at TT (own check)
+     - make gds-top, sign-off by hand: SIGNOFF FAIL, 27 checks pass, electrical, slack and clocks fail; clock pins up to 72.4 ps at TT (own check)
      - -8.5
      - -8.5
      - -10.4 (FF)

@@ -22,7 +22,7 @@ Figures come from the build of commits 3fba752 and e8dc393 unless the last colum
 | Slice DRC and LVS | clean | clean | slice sign-off |
 | Slice power, workload at TT | grid sized for it | 33.0 mW, estimate | slice sign-off |
 | Slice clock trunk on M5-M6 | at least 95% | 91.0% of 1,414.6 um | own check check-targets-slice |
-| Top sign-off | SIGNOFF PASS | fails: electrical (data slew at every corner), slack (setup at SS, hold at FF), clocks (register clock slew at TT); drc had not finished when this was written | top sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; failed: electrical (data slew at every corner), slack (setup at SS, hold at FF), clocks (register clock slew at TT) | top sign-off |
 | Top setup at SS | 0 ps or better | -8.5 ps, 1 endpoint (+3.7 ps in the clean build of commit ff20a2a) | top sign-off |
 | Top hold at FF, func and shift | 0 ps or better | -10.4 ps in both modes, 85 endpoints, fill_data ports into u_fill.pin_data (+1.4 ps and +2.3 ps in the clean build of commit ff20a2a) | top sign-off |
 | Top slew, data | 120 ps | 62 pins over at SS (worst 160.7 ps), 9 at TT, 13 at FF (12 at SS alone in the clean build of commit ff20a2a) | top sign-off |
@@ -30,9 +30,9 @@ Figures come from the build of commits 3fba752 and e8dc393 unless the last colum
 | Top slew on every clock pin | 60 ps | not met: 18 of 8,053 pins over at SS (worst u_request.ctl_fill_data[682] 82.4 ps), 13 at TT (72.4 ps), 10 at FF (69.7 ps), both modes; the slice branch and clock ports met (94.8 ps at TT on the slice pair buffers' inputs in a run of commit 1aa3b02) | own check clock-slew-top |
 | Top gate-level simulation | every run passes | 24 of 24 | top sign-off |
 | Top static IR drop | 2% of the 3% budget | passes (0.83% on the worse rail in the clean build of commit ff20a2a) | top sign-off |
-| Top detailed routing, DRC, LVS | clean | routing and LVS pass, no router marker; DRC not finished when this was written (clean on 211 of 1,054 windows in the clean build of commit ff20a2a) | top sign-off |
+| Top detailed routing, DRC, LVS | clean | routing and LVS pass, no router marker; DRC passes on the 211 of 1,054 windows that the deck ran on | top sign-off |
 | Top clock trunk on M6-M7 | at least 95% | 91.6% of 5,188.8 um (95.3% in the clean build of commit ff20a2a) | own check check-targets-top |
-| Top power, workload at TT | grid sized for it | power check passes (296.4 mW, an estimate, in the clean build of commit ff20a2a) | top sign-off |
+| Top power, workload at TT | grid sized for it | 296.8 mW, estimate | top sign-off |
 | SLVT share | at most 32% | slice 10.0%, top 6.4% | own check check-targets |
 | Flat timing across the hierarchy | 0 ps or better | fails: at SS setup -6 ps (read data out of the slices into u_output) and hold +12 ps, at FF setup +194 ps and hold -10 ps (the fill_data misses) | own check flat-timing |
 | Slice model gap | at most 5 ps | passes: no slice input, exchange inputs included, more than 2.3 ps better in the views than in flat timing, setup or hold, at SS and FF | own check slice-hold-gap, clean build of commit ff20a2a; not run on this build |
