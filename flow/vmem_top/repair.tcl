@@ -136,19 +136,38 @@ puts "repair: $swaps drivers of nets over the slew limit to SLVT"
 # the slew to its own input, so the loads that lie farther than REPAIR_CLOCK_REACH um from the net's driver and within
 # that reach of their group's centre get a repeater half way between the driver and that centre, which halves the wire
 # on each side. The limit holds at SS, and 58 ps keeps a margin for the wires that the stage routes again.
+# The driver of each such net first goes to SLVT, as in the slice's ECO stage: that keeps every shape and takes about
+# 8 ps from a BUFx8 leaf buffer's output at 30 fF at SS, so only the nets still over the target after it get a repeater,
+# whose wires are routed again and whose delay moves the clock of the loads behind it.
 source [file join $flow_dir .. clock_network.tcl]
-set clock_buffers 0
-set nets [dict create]
-dict for {name pin} [clock_network_pins] {
-  if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} continue
-  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  if {$slew > $clock_slew_target} {
-    set net [get_nets -of_objects $pin]
-    dict set nets [get_full_name $net] $net
-    puts [format "repair: clock pin %s at %.1f ps" $name $slew]
+proc clock_nets_over {target} {
+  set nets [dict create]
+  dict for {name pin} [clock_network_pins] {
+    if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $target} {
+      set net [get_nets -of_objects $pin]
+      dict set nets [get_full_name $net] $net
+      puts [format "repair: clock pin %s at %.1f ps" $name $slew]
+    }
+  }
+  return $nets
+}
+set nets [clock_nets_over $clock_slew_target]
+puts "repair: [dict size $nets] clock nets with a clock pin over $clock_slew_target ps"
+set clock_swaps 0
+dict for {name net} $nets {
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    set cell [get_cells -of_objects $driver]
+    if {![regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> stem]} continue
+    replace_cell $cell [lindex [get_lib_cells */${stem}SL] 0]
+    incr clock_swaps
   }
 }
-puts "repair: [dict size $nets] clock nets with a clock pin over $clock_slew_target ps"
+puts "repair: $clock_swaps clock net drivers to SLVT"
+set clock_buffers 0
+set nets [clock_nets_over $clock_slew_target]
+puts "repair: [dict size $nets] clock nets with a clock pin over $clock_slew_target ps after the swaps"
 proc location {pin} {
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
   if {!$found} { error "no location for [get_full_name $pin]" }
@@ -299,7 +318,10 @@ dict for {name net} $touched {
 }
 puts "repair: [llength $changed] cells new, moved or connected otherwise (the swapped ones keep their wires),\
   $neighbours neighbours, [dict size $touched] nets to route again"
-global_route -end_incremental -congestion_iterations 10 -allow_congestion \
+# resistance-aware, as in the route stage, so that the nets routed again go back to the upper layers that the route
+# stage gave them: the layer assignment otherwise keeps them on M2 to M4, clock leaf nets too, which have no clock
+# layer range of their own (set_routing_layers -clock holds the nets above the leaf buffers alone)
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -resistance_aware \
   -congestion_report_file $build/repair/congestion.rpt
 
 # the detailed route runs in a session of its own (repair_route.tcl), so that it can start again from this database
