@@ -93,7 +93,7 @@ $(TOP_BUILD)/grid/grid.spef: $(TOP_BUILD)/grid/grid.odb flow/vmem_top/extract.tc
 	  || { tail -20 $(@D)/extract.log; exit 1; }
 
 # threshold swaps on the routed top: setup and slew at the slow corner, then hold at the fast corner in each mode
-$(TOP_BUILD)/tune/tune.odb: $(TOP_BUILD)/grid/grid.odb $(TOP_BUILD)/grid/grid.spef flow/vmem_top/tune.tcl flow/vmem_top/session.tcl flow/clock_network.tcl \
+$(TOP_BUILD)/tune/tune.odb: $(TOP_BUILD)/grid/grid.odb $(TOP_BUILD)/grid/grid.spef flow/vmem_top/tune.tcl flow/vmem_top/session.tcl \
   $(TOP_SCRIPTS) flow/vmem_top/shift.sdc $(SLICE_LIB) $(SLICE_FAST_LIB)
 	mkdir -p $(@D)
 	for step in setup hold_func hold_shift; do \
