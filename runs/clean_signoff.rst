@@ -1,6 +1,54 @@
 Sign-off from a clean build
 ===========================
 
+The build of commit 5f178a3
+---------------------------
+
+Not a build from an empty folder. The slice is that of the build of commit e8dc393 below (commit 3fba752), unchanged. The top's stages up to the detailed route and its extraction are those of the build of commit e8dc393, which commit 5f178a3 does not change; ``make gds-top`` on commit 5f178a3 then ran the repair stage (its route on 14 threads), the routing ECO, grid, extraction, threshold swap and finish stages in the build folder, from 15:23 to 17:04. Commit e3f3b6b was then built from the repair stage on in the same folder; its detailed route stopped (Top slew repair on the routed database, In the builds of commits e8dc393 and 5f178a3), commit abcda69 took it back, and the stages of commit 5f178a3, kept aside, were brought back into the build folder and touched in their order. ``signoff run signoff/vmem_top.toml -j 12`` was run by hand on that, and the top's own clock slew check, target checks and flat timing by their make targets on that run's parasitics. The slice's sign-off was not run again.
+
+Tool lines of the top's sign-off run, the pending notes left out::
+
+    FAIL  electrical   11 of 15 items passed, 480 s
+            fail pending/slew/*/TT: nothing fails under the pending row vmem_top:electrical:slew/*/TT: remove the row
+            fail pending/slew/*/FF: nothing fails under the pending row vmem_top:electrical:slew/*/FF: remove the row
+            fail slew/func/SS: 39 pins over; worst place40345/A 0.1399 ns (at most 0.12), place40363/A 0.135 ns (at most 0.12)
+            fail slew/shift/SS: 39 pins over; worst place40345/A 0.1399 ns (at most 0.12), place40363/A 0.135 ns (at most 0.12)
+    OPEN  slack        39 of 42 items passed, 484 s
+            fail setup/func/SS: -0.003676 ns (at least 0), u_slice_7/rd_data[167] to u_output.pixels[423]$_DFF_P_/D; 1 of 18888 endpoints miss, by 0.003676 ns in all
+            fail hold/func/FF: -0.003744 ns (at least 0), u_fill.pin_data[948]$_DFF_P_/QN to u_fill.pin_data[942]$_DFF_P_/SI; 8 of 18882 endpoints miss, by 0.008146 ns in all
+            fail hold/shift/FF: -0.003744 ns (at least 0), u_fill.pin_data[948]$_DFF_P_/QN to u_fill.pin_data[942]$_DFF_P_/SI; 8 of 18882 endpoints miss, by 0.008146 ns in all
+    PASS  lvs          7 of 7 items passed, 974 s
+    PASS  gatesim      24 of 24 items passed, 1200 s
+    PASS  ir           2 of 2 items passed, 1530 s
+    PASS  routing      5 of 5 items passed, 1796 s
+    FAIL  clocks       16 of 17 items passed, 2248 s
+            fail pending/slew/*/TT: nothing fails under the pending row vmem_top:clocks:slew/*/TT: remove the row
+    PASS  mutants      2 of 2 items passed, 2576 s
+    PASS  drc          3 of 3 items passed, 3105 s
+    SIGNOFF FAIL vmem_top (not signed off): 27 passed; failed: clocks, electrical; open: slack; not applicable: frozen, antenna, rebuilt, faults
+
+The clocks check fails only on its pending row ``vmem_top:clocks:slew/*/TT``, under which nothing fails any more; the electrical check fails on data slew at SS and on its pending rows for TT and FF, under which nothing fails any more. Those three rows are taken out of signoff/pending. The run read 296.6 mW at TT (each slice counted with 33.07 mW), a static drop of 0.83% (5.8 mV), DRC with no judged marker on the 211 of 1,054 windows that the deck ran on, and 70,378 placed cells.
+
+The top's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Figure
+   * - tree, route and detailed route
+     - those of the build of commit e8dc393 below
+   * - repair, on the route's extraction
+     - 1,050 pins over the slew limit and 87 clock pins over 58 ps at some corner before it; 390 swaps on data nets and 11 on clock nets, 5 clock repeaters, 963 buffers and 428 hold buffers; 21,664 nets routed again, resistance-aware; 0 violations at the end of its detailed route (68 minutes)
+   * - repair_fix, the routing ECO
+     - 0 markers to route again
+   * - tune
+     - setup -131.7 ps at SS on the grid stage's extraction, +5.0 ps after 2,966 swaps; hold in func -14.6 ps at FF, -6.0 ps after 187 swaps; shift +5.5 ps
+   * - final
+     - setup -4.7 ps at SS and hold +12.9 ps on the finish stage's extraction
+
+Own checks on the sign-off run's parasitics: clock slew at the top 8 of 8,045 pins over 60 ps at SS (worst ``clkbuf_leaf_33_u_fill.pin_clk/A`` 71.1 ps), 1 at TT (63.7 ps) and 1 at FF (60.5 ps), in both modes (Clock net slew on every clock pin); clock trunk share 93.9% of 5,143.9 um on M6 and M7 (fails its 95% target), SLVT 5.5% of 70,378 cells, channels 8.02 um; flat timing at SS setup +1 ps and hold +13 ps, at FF setup +188 ps and hold -4 ps (``u_fill.pin_data[948]`` to ``u_fill.pin_data[942]``). Scan shift, four-state, the slice hold gap and the bad inputs were not run on this build.
+
 The build of commit e8dc393
 ---------------------------
 

@@ -40,12 +40,13 @@ The top
 
 - The slices take their clock from a branch of their own: a centre buffer in the band and a buffer for each pair of slices on the band's edges. One net ran from the centre buffer to all four pair buffers, 330 um of wire on M6 and M7, and put 95 ps on the far pair buffers' inputs at TT. The centre buffer now drives a buffer in the band's middle on each side, west and east, and each of those the two pair buffers of its side, which stand above each other. A first form also put a repeater half way to each side buffer; with it, the slices' registers came 111 ps after the top's register mean even from the earliest tap of the tree, and it was taken out before the tree's repair.
 - The clock port buffers of ``clk`` and ``pclk`` are BUFx12, for the reason given for the slice.
-- The repair stage's clock step reads every clock pin, buffer and clock gate inputs and slice clock pins as well as registers, at SS, TT and FF on the route's extraction. For each clock net with a pin over 58 ps (``REPAIR_CLOCK_SLEW``) it puts the loads that lie more than 20 um from the driver and within 20 um of their group's centre behind a BUFx12f half way between the driver and that centre. Before, it gave a group of registers a BUFx8 at the group's centre, which left the long wire's slew on the new buffer's input.
+- The repair stage's clock step reads every clock pin, buffer and clock gate inputs and slice clock pins as well as registers, at SS, TT and FF on the route's extraction. The driver of each clock net with a pin over 58 ps (``REPAIR_CLOCK_SLEW``) goes to SLVT first, which keeps every shape. For each net still over, it puts the loads that lie more than 20 um from the driver and within 20 um of their group's centre behind a BUFx12f half way between the driver and that centre.
+- The repair stage routes the nets that it changes again, resistance-aware as the route stage does. The tree's clock layer range (M6 and M7) holds only the nets above the leaf buffers, and the route stage's resistance-aware layer assignment had taken most leaf nets up to M6 and M7; routed again without it, leaf nets came back on M2 to M4. ``clknet_leaf_24_u_request.fill_clk`` had 44 um on M6 and 23 um on M7 after the route stage and 42 um on M2 and 36 um on M3 in the build of commit e8dc393; its registers read up to 64.6 ps at SS on the route's extraction before the repair stage, and 82.4 ps on sign-off's parasitics after it.
 
 Results
 -------
 
-The build of commit e8dc393 (Sign-off from a clean build, The build of commit e8dc393), own check on sign-off's parasitics of each level:
+Own check on sign-off's parasitics of each level; the slice from the build of commit 3fba752, the top from the build of commit 5f178a3 (Sign-off from a clean build, The build of commit 5f178a3), with the build of commit e8dc393 for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -58,11 +59,33 @@ The build of commit e8dc393 (Sign-off from a clean build, The build of commit e8
      - at most 55.1 ps
      - at most 45.9 ps
      - at most 43.1 ps
-   * - ``vmem_top``, func and shift, 8,053 clock pins
+   * - ``vmem_top``, func and shift, 8,045 clock pins, commit 5f178a3
+     - 8 over, worst ``clkbuf_leaf_33_u_fill.pin_clk/A`` 71.1 ps
+     - 1 over, the same pin at 63.7 ps
+     - 1 over, the same pin at 60.5 ps
+   * - ``vmem_top``, 8,053 clock pins, commit e8dc393
      - 18 over, worst ``u_request.ctl_fill_data[682]$_DFF_P_/CLK`` 82.4 ps
      - 13 over, worst the same pin at 72.4 ps
      - 10 over, worst the same pin at 69.7 ps
 
-The slice meets the limit everywhere. At the top no pin of the slice branch or of the clock ports is over the limit any more. Every pin over is a register clock pin of ``u_request.ctl_fill_data`` or, at SS alone, an input of a ``u_fill.pin_clk`` leaf buffer (``clkbuf_leaf_35_u_fill.pin_clk/A``, ``clkbuf_leaf_0_u_fill.pin_clk/A``). Before the repair stage, on the route's extraction, the ``ctl_fill_data`` pins read up to 64.6 ps at some corner and the stage's clock step put a repeater on two ``u_request.fill_clk`` leaf nets; the wires that the stage routed again came back longer, and the final top reads them higher than before it. Sign-off's clocks check, which reads register clock pins at TT, gives the same figure: 13 of 7,223 pins over, worst ``u_request.ctl_fill_data[682]$_DFF_P_/CLK`` at 72.432 ps, in both modes.
+The slice meets the limit everywhere. At the top every register clock pin, the slice branch and the clock ports meet it at every corner, and sign-off's clocks check, which reads register clock pins at TT, passes. Eight pins of three nets above the leaf buffers stay over it at SS, one of them at TT and FF as well:
 
-The build also lost timing and data slew against the clean build of commit ff20a2a. Sign-off reads setup -8.5 ps at SS on one endpoint (``u_slice_0/rd_data[8]`` into ``u_output``), hold -10.4 ps at FF on 85 endpoints (``fill_data`` ports into ``u_fill.pin_data``), and data slew over 120 ps at every corner (62 pins at SS, 9 at TT, 13 at FF, worst ``u_slice_3/fill_data[72]`` at 160.7 ps). One cause was read from the paths: the worst hold path, ``fill_data[525]`` into ``u_fill.pin_data[525]``, is captured through ``repair_clkbuf50507``, a repeater that the clock step put on ``clknet_2_2_0_u_fill.pin_clk``, which adds 24 ps to the capture clock at FF, and the threshold swaps have nothing to swap on a path from a port. The clock step put repeaters on three ``u_fill.pin_clk`` nets. Not measured against the earlier build, and so only suspected: the repair stage routed 22,274 nets again (17,089 in the build of commit ff20a2a), and the slices' registers came 111 ps after the top's register mean even from the earliest tap. No further run was made in this session: each needs the top's flow from the tree or the repair stage on, about three hours.
+.. list-table::
+   :header-rows: 1
+
+   * - Net and driver
+     - Pins over 60 ps at SS
+     - Cause read
+   * - ``clknet_2_0_0_u_fill.pin_clk``, BUFx12f (SLVT) at (37.9, 156.2) um
+     - ``clkbuf_leaf_33_u_fill.pin_clk/A`` 71.1 ps (63.7 ps at TT, 60.5 ps at FF), ``clkbuf_leaf_35_u_fill.pin_clk/A`` 62.6 ps, ``clkbuf_leaf_0_u_fill.pin_clk/A`` 62.1 ps
+     - the driver's output reads 43.7 ps and the wire does the rest: 113 um on M6 and 31 um on M7 to a leaf buffer 81 um east at (118.8, 146.7) um and to three leaf buffers at the west edge. The repair stage's clock step put four west leaf buffers behind a repeater; its group search, whose first centre the east load had pulled away, had dropped the east load and three other west leaf buffers on the way and left them on the net
+   * - ``clknet_1_0_0_clk``, BUFx12f (LVT) at (136.0, 156.7) um
+     - ``u_fill.u_pin_gate.u_icg/CLK`` 61.3 ps, ``u_fill.g_entry[0].u_gate.u_icg/CLK`` and ``g_entry[1]`` 60.3 ps
+     - 34.5 ps at the driver's output and 60 to 70 um of wire, mostly M6, west to the clock gates; the repair stage read these pins within 58 ps on the route's extraction and did not touch the net
+   * - ``clknet_2_3_0_u_output.rotate_clk``, BUFx12f (LVT)
+     - ``clkbuf_leaf_22_u_output.rotate_clk/A`` 60.9 ps, ``clkbuf_leaf_23_u_output.rotate_clk/A`` 60.4 ps
+     - 49.2 ps at the driver's output into 13 loads and 56 um on M6 and 65 um on M7; read within 58 ps by the repair stage
+
+Two of the three nets have an LVT driver that an SLVT swap, which keeps every wire, would speed by a few ps; the first needs its far loads behind repeaters of their own. Commit e3f3b6b did both (a repeater for each distant group, a lone load too, and clock driver swaps in the tune stage), with an 8 ps hold margin in the repair stage; its build stopped in the repair stage's detailed route (Top slew repair on the routed database, In the builds of commits e8dc393 and 5f178a3), and the change was taken back. The tree's leaves keep little margin at SS: of the 372 clock nets of the final top, read net by net on the same parasitics, 15 reach 55 to 60 ps at SS, 11 of them BUFx8 leaf nets with 25 or 30 registers, whose driver's output alone reads 49 to 56 ps. A tree with stronger leaf buffers (``-sink_clustering_buffer``) or shorter upper nets would leave the repair stage less to do; it needs the top's flow from the tree on, and was not tried.
+
+The build of commit 5f178a3 also took back most of what the build of commit e8dc393 had lost in timing and data slew. There the repair stage had routed 22,274 nets again without the resistance-aware layer assignment, and the tune stage began at setup -150.0 ps and hold -18.3 ps; sign-off read setup -8.5 ps, hold -10.4 ps at FF on 85 endpoints (``fill_data`` ports captured behind the clock step's repeater ``repair_clkbuf50507``), and data slew over 120 ps at every corner. With the resistance-aware route the tune stage began at -131.7 ps and -14.6 ps, and sign-off read the figures in Sign-off from a clean build, The build of commit 5f178a3.

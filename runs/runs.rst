@@ -446,3 +446,25 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      - 100,919 die
      - 70,434 placed
      - clean_signoff.rst
+   * - 5f178a3, top's build folder from the repair stage on (route of commit e8dc393)
+     - vmem_top
+     - make gds-top from the repair stage, sign-off by hand: SIGNOFF FAIL, 27 checks pass, electrical (data slew at SS) and slack fail, clocks only on its pending row; clock pins up to 71.1 ps at SS, 63.7 ps at TT (own check)
+     - -3.7
+     - -3.7
+     - -3.7 (FF)
+     - 0
+     - 0 router markers
+     - 100,919 die
+     - 70,378 placed
+     - clean_signoff.rst
+   * - e3f3b6b, top's build folder from the repair stage on (route of commit e8dc393)
+     - vmem_top
+     - repair stage's detailed route stopped with DRT-1231 after about 89 minutes; stopped there, commit taken back by abcda69
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_repair.rst
