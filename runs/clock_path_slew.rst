@@ -68,7 +68,7 @@ Own check on sign-off's parasitics of each level; the slice from the build of co
      - 13 over, worst the same pin at 72.4 ps
      - 10 over, worst the same pin at 69.7 ps
 
-The slice meets the limit everywhere. At the top every register clock pin, the slice branch and the clock ports meet it at every corner, and sign-off's clocks check, which reads register clock pins at TT, passes. Eight pins of three nets above the leaf buffers stay over it at SS, one of them at TT and FF as well:
+The slice meets the limit everywhere. At the top every register clock pin, the slice branch and the clock ports meet it at every corner, and sign-off's clocks check, which reads register clock pins at TT, finds none over it; it failed only on its pending row for them, under which nothing fails any more. Eight pins of three nets above the leaf buffers stay over it at SS, one of them at TT and FF as well:
 
 .. list-table::
    :header-rows: 1

@@ -6,7 +6,7 @@ Hendaye-VMEM is the 2D vector memory of a vision DSP. It holds two tiles of 128 
 
 The top after its detailed route stage, in the build of commit e8dc393, whose route the build of commit 5f178a3 takes over (`make pictures`, which draws the other pictures in runs/ from the same build).
 
-The design is **not signed off**. Release 1.0 is tagged `v1.0`; its figures are those of the release run of commit 4d145c2 (runs/clean_signoff.rst, The release run of commit 4d145c2). Since then every clock pin is held to the 60 ps clock net limit, which sign-off's electrical check does not report for clock pins: the project's own check (`make clock-slew-slice clock-slew-top`) reads every pin of the clock network in both modes at SS, TT and FF (runs/clock_path_slew.rst). The figures below come from the build of commits 3fba752 (slice) and 5f178a3 (top) (runs/clean_signoff.rst, The build of commit 5f178a3): the slice built by make from placement in a scratch folder and brought into the build folder; the top built by `make gds-top` from an empty top folder on commit e8dc393, then from the repair stage on by `make gds-top` on commit 5f178a3, which changes only that stage; and `signoff run` and the own checks run by hand on the final databases. The slice passes sign-off (SIGNOFF PASS, 29 checks), and its clock pins read at most 55.1 ps at SS. At the top, every register clock pin, the slice clock branch and the clock ports meet the clock limit at every corner, and sign-off's clocks check passes; eight clock pins above the leaf buffers stay over it at SS (worst 71.1 ps), and one of them at TT (63.7 ps) and at FF (60.5 ps). The top's sign-off fails on setup (-3.7 ps at SS, one endpoint), hold (-3.7 ps at FF, 8 scan endpoints) and data slew at SS (39 pins). What is open is listed in signoff/pending and below. The commits after 5f178a3 change only records and documents, apart from commit e3f3b6b, whose build stopped in the repair stage's detailed route and which commit abcda69 takes back.
+The design is **not signed off**. Release 1.0 is tagged `v1.0`; its figures are those of the release run of commit 4d145c2 (runs/clean_signoff.rst, The release run of commit 4d145c2). Since then every clock pin is held to the 60 ps clock net limit, which sign-off's electrical check does not report for clock pins: the project's own check (`make clock-slew-slice clock-slew-top`) reads every pin of the clock network in both modes at SS, TT and FF (runs/clock_path_slew.rst). The figures below come from the build of commits 3fba752 (slice) and 5f178a3 (top) (runs/clean_signoff.rst, The build of commit 5f178a3): the slice built by make from placement in a scratch folder and brought into the build folder; the top built by `make gds-top` from an empty top folder on commit e8dc393, then from the repair stage on by `make gds-top` on commit 5f178a3, which changes only that stage; and `signoff run` and the own checks run by hand on the final databases. The slice passes sign-off (SIGNOFF PASS, 29 checks), and its clock pins read at most 55.1 ps at SS. At the top, every register clock pin, the slice clock branch and the clock ports meet the clock limit at every corner, and sign-off's clocks check finds no register clock pin over it (it failed only on its pending row, now taken out); eight clock pins above the leaf buffers stay over it at SS (worst 71.1 ps), and one of them at TT (63.7 ps) and at FF (60.5 ps). The top's sign-off fails on setup (-3.7 ps at SS, one endpoint), hold (-3.7 ps at FF, 8 scan endpoints) and data slew at SS (39 pins). What is open is listed in signoff/pending and below. The commits after 5f178a3 change only records and documents, apart from commit e3f3b6b, whose build stopped in the repair stage's detailed route and which commit abcda69 takes back.
 
 ## Targets and results
 
@@ -59,7 +59,7 @@ Closed:
 - the top's own Liberty views, with the same derated input-check tables at its inputs, each corner written in a session of its own;
 - the hand-off views of both levels (`make views`) and the clock wire-length reports (runs/clock_wires_slice.rst, runs/clock_wires_top.rst);
 - the slice's clock pins against the 60 ps clock net limit, `vmem_slice:electrical:slew/func/SS` and `slew/shift/SS` (8 pins over, worst `g_bank[1].u_sram.u_clock_gate.u_icg/GCLK` at 67.9 ps, in a run of commit 1aa3b02): at most 55.1 ps at SS in the build of commit 3fba752 (runs/clock_path_slew.rst);
-- the top's register clock pins, slice clock branch and clock ports against the same limit: within it at SS, TT and FF in the build of commit 5f178a3, where a run of commit 1aa3b02 read 94.8 ps at TT on the slice pair buffers' inputs; sign-off's clocks check passes;
+- the top's register clock pins, slice clock branch and clock ports against the same limit: within it at SS, TT and FF in the build of commit 5f178a3, where a run of commit 1aa3b02 read 94.8 ps at TT on the slice pair buffers' inputs; sign-off's clocks check finds no register clock pin over it;
 - the project's own checks, each seen to fail on a bad input.
 
 Open:
