@@ -41,8 +41,9 @@ $(TOP_BUILD)/repair/placed.odb: $(TOP_BUILD)/route/route.odb $(TOP_BUILD)/route/
 # its detailed route, started again at most twice with the cells that the router found without pin access
 # REPAIR_ROUTE_CELLS names cells whose nets are routed again from the first session: in runs 3 to 6 of Top slew repair
 # on the routed database (11 and 12 threads) the first session stopped in its third pass at the first register's SI
-# pin, and in run 9 (14 threads) at the second's D pin; a session started with their neighbourhood routed again passed
-REPAIR_ROUTE_CELLS ?= u_fill.g_entry[0].data[896]$$_DFF_P_ u_output.rd_data[975]$$_SDFF_PN0_
+# pin, in run 9 (14 threads) at the second's D pin, and in the build of commit e3f3b6b (14 threads) at the third's SI pin;
+# a session started with the first two's neighbourhood routed again passed
+REPAIR_ROUTE_CELLS ?= u_fill.g_entry[0].data[896]$$_DFF_P_ u_output.rd_data[975]$$_SDFF_PN0_ u_request.ctl_write_enable[8]$$_SDFF_PP0_
 $(TOP_BUILD)/repair/repair.odb: $(TOP_BUILD)/repair/placed.odb flow/vmem_top/repair_route.tcl
 	cells='$(REPAIR_ROUTE_CELLS)'; \
 	for attempt in 1 2 3; do \
@@ -93,7 +94,7 @@ $(TOP_BUILD)/grid/grid.spef: $(TOP_BUILD)/grid/grid.odb flow/vmem_top/extract.tc
 	  || { tail -20 $(@D)/extract.log; exit 1; }
 
 # threshold swaps on the routed top: setup and slew at the slow corner, then hold at the fast corner in each mode
-$(TOP_BUILD)/tune/tune.odb: $(TOP_BUILD)/grid/grid.odb $(TOP_BUILD)/grid/grid.spef flow/vmem_top/tune.tcl flow/vmem_top/session.tcl \
+$(TOP_BUILD)/tune/tune.odb: $(TOP_BUILD)/grid/grid.odb $(TOP_BUILD)/grid/grid.spef flow/vmem_top/tune.tcl flow/vmem_top/session.tcl flow/clock_network.tcl \
   $(TOP_SCRIPTS) flow/vmem_top/shift.sdc $(SLICE_LIB) $(SLICE_FAST_LIB)
 	mkdir -p $(@D)
 	for step in setup hold_func hold_shift; do \

@@ -133,9 +133,9 @@ puts "repair: $swaps drivers of nets over the slew limit to SLVT"
 # The constraints' 60 ps clock path limit holds on every pin of the clock network at every corner: register clock pins,
 # and the inputs of the tree's buffers, clock gates and slices. report_check_types leaves clock pins out, so each pin
 # is read directly. Where a clock wire is long, its resistance sets the slew, and a buffer at the far end only moves
-# the slew to its own input, so the loads that lie farther than REPAIR_CLOCK_REACH um from the net's driver and within
-# that reach of their group's centre get a repeater half way between the driver and that centre, which halves the wire
-# on each side. The limit holds at SS, and 58 ps keeps a margin for the wires that the stage routes again.
+# the slew to its own input, so the loads that lie farther than REPAIR_CLOCK_REACH um from the net's driver go into
+# groups, each within that reach of its own centre, and each group gets a repeater half way between the driver and its
+# centre, which halves the wire on each side. The limit holds at SS, and 58 ps keeps a margin for the wires that the stage routes again.
 # The driver of each such net first goes to SLVT, as in the slice's ECO stage: that keeps every shape and takes about
 # 8 ps from a BUFx8 leaf buffer's output at 30 fF at SS, so only the nets still over the target after it get a repeater,
 # whose wires are routed again and whose delay moves the clock of the loads behind it.
@@ -188,38 +188,45 @@ dict for {name net} $nets {
     if {abs($x - $dx) + abs($y - $dy) <= $clock_reach * $dbu} continue
     lappend loads [list $pin $x $y]
   }
-  # the group is the loads within REPAIR_CLOCK_REACH um of its own centre, found again until it holds still, so that
-  # a load far from the others keeps its own wire (44 um west of the others' centre on clknet_4_15_0_clk_regs)
-  while {[llength $loads]} {
-    set sx 0
-    set sy 0
-    foreach load $loads {
-      set sx [expr {$sx + [lindex $load 1]}]
-      set sy [expr {$sy + [lindex $load 2]}]
-    }
-    set cx [expr {$sx / double([llength $loads])}]
-    set cy [expr {$sy / double([llength $loads])}]
-    set kept {}
-    foreach load $loads {
-      lassign $load pin x y
-      if {abs($x - $cx) + abs($y - $cy) <= $clock_reach * $dbu} { lappend kept $load }
-    }
-    if {[llength $kept] == [llength $loads]} break
-    puts "repair: clock net $name, [expr {[llength $loads] - [llength $kept]}] loads too far from the group's centre stay on the net"
-    set loads $kept
-  }
-  if {[llength $loads] == 0} {
-    puts "repair: clock net $name has no group of loads farther than $clock_reach um from its driver, left alone"
+  # groups: the far load farthest from the driver and the far loads within REPAIR_CLOCK_REACH um of it, then the far
+  # loads within that reach of the group's centre, found again until it holds still; each group gets its own repeater,
+  # and the far loads left out start the next group, so that a lone far load gets one too
+  set far [lsort -real -decreasing -index 3 [lmap load $loads {
+    lassign $load pin x y
+    list $pin $x $y [expr {abs($x - $dx) + abs($y - $dy)}]
+  }]]
+  if {[llength $far] == 0} {
+    puts "repair: clock net $name has no load farther than $clock_reach um from its driver, left alone"
     continue
   }
-  set x [expr {($dx + $cx) / 2.0 / $dbu}]
-  set y [expr {($dy + $cy) / 2.0 / $dbu}]
-  set loads [lmap load $loads {lindex $load 0}]
-  insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name repair_clkbuf -net_name clock_repair
-  incr clock_buffers
-  puts [format "repair: clock net %s, %d loads, repeater at (%.1f, %.1f), their centre at (%.1f, %.1f)" $name \
-    [llength $loads] $x $y [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed sx sy
+    set cx $sx
+    set cy $sy
+    set group {}
+    for {set round 0} {$round < 10} {incr round} {
+      set next [lmap load $far {
+        lassign $load pin x y
+        expr {abs($x - $cx) + abs($y - $cy) <= $clock_reach * $dbu ? $load : [continue]}
+      }]
+      if {[llength $next] == 0 || $next eq $group} break
+      set group $next
+      set cx [tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 1}]]
+      set cy [tcl::mathop::+ 0.0 {*}[lmap load $group {lindex $load 2}]]
+      set cx [expr {$cx / [llength $group]}]
+      set cy [expr {$cy / [llength $group]}]
+    }
+    if {[llength $group] == 0} { set group [list [lindex $far 0]] }
+    set far [lmap load $far {expr {$load in $group ? [continue] : $load}}]
+    set x [expr {($dx + $cx) / 2.0 / $dbu}]
+    set y [expr {($dy + $cy) / 2.0 / $dbu}]
+    set pins [lmap load $group {lindex $load 0}]
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0] -net $net -load_pins $pins \
+      -location [list $x $y] -buffer_name repair_clkbuf -net_name clock_repair
+    incr clock_buffers
+    puts [format "repair: clock net %s, %d loads, repeater at (%.1f, %.1f), their centre at (%.1f, %.1f)" $name \
+      [llength $pins] $x $y [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+  }
 }
 foreach net [$block getNets] {
   if {[string match *_repair* [$net getName]]} { $net setSigType CLOCK }

@@ -3,13 +3,15 @@ source [file join [file dirname [info script]] session.tcl]
 # threshold-voltage swaps on the routed top, one step a session
 # The three thresholds of the kit share every pin and obstruction shape and differ only in their implant layers,
 # so a swap leaves every wire as routed and the extraction of the grid stage stays valid.
-# setup (slow corner, func): cells on paths below TUNE_SETUP_MARGIN and drivers of nets over the slew limit go to SLVT
+# setup (slow corner, func): drivers of clock nets with a pin over TUNE_CLOCK_SLEW, cells on paths below
+# TUNE_SETUP_MARGIN and drivers of nets over the slew limit go to SLVT
 # hold (fast corner, func or shift): cells on paths below TUNE_HOLD_MARGIN go one threshold slower, unless their own
 # setup slack at the slow corner, written by the setup step, is below TUNE_KEEP_SETUP
 set step $::env(TUNE_STEP)
 set setup_margin [expr {[info exists ::env(TUNE_SETUP_MARGIN)] ? $::env(TUNE_SETUP_MARGIN) : 5.0}]
 set hold_margin [expr {[info exists ::env(TUNE_HOLD_MARGIN)] ? $::env(TUNE_HOLD_MARGIN) : 3.0}]
 set keep_setup [expr {[info exists ::env(TUNE_KEEP_SETUP)] ? $::env(TUNE_KEEP_SETUP) : 40.0}]
+set clock_slew_target [expr {[info exists ::env(TUNE_CLOCK_SLEW)] ? $::env(TUNE_CLOCK_SLEW) : 58.0}]
 set passes 6
 set source_db [dict get {setup grid/grid.odb hold_func tune/setup.odb hold_shift tune/hold_func.odb} $step]
 set target_db [dict get {setup tune/setup.odb hold_func tune/hold_func.odb hold_shift tune/tune.odb} $step]
@@ -79,6 +81,27 @@ file mkdir [file dirname $report]
 if {$step eq "setup"} {
   report_worst_slack -max -digits 1
   report_tns -digits 1
+
+  # clock slew
+  # the repair stage held every clock pin to REPAIR_CLOCK_SLEW on the route's extraction, and the nets that it routed
+  # again change the coupling of the clock wires beside them, so the driver of each clock net with a pin over
+  # TUNE_CLOCK_SLEW at SS on this stage's extraction goes to SLVT, as in the slice's ECO stage, ahead of the setup and
+  # hold swaps, which then time the faster clock
+  source [file join $flow_dir .. clock_network.tcl]
+  set touched [dict create]
+  set count 0
+  dict for {name pin} [clock_network_pins] {
+    if {[get_property $pin direction] ne "input" || [get_cells -quiet -of_objects $pin] eq ""} continue
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $clock_slew_target} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set cell [get_cells -of_objects $driver]
+      if {![regexp {^(BUF.*_ASAP7_75t_)(L|R)$} [get_property $cell ref_name] -> stem]} continue
+      incr count [swap $cell ${stem}SL]
+    }
+    puts [format "clock slew: %s at %.1f ps" $name $slew]
+  }
+  puts "clock slew: $count clock net drivers to SLVT"
 
   # setup
   for {set pass 1} {$pass <= $passes} {incr pass} {
