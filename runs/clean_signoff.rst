@@ -1,6 +1,51 @@
 Sign-off from a clean build
 ===========================
 
+The clean build of commit 979cebd
+---------------------------------
+
+``make -j 2 signoff SIGNOFF_JOBS=10`` on commit 979cebd, on a new machine, from an empty build folder, from 21:07 on. The slice ran to GDS, its views and its sign-off beside the top's flow; the top ran from synthesis to GDS (tree at 22:06, route stage 22:30 to 23:47 with a detailed route of 72 minutes on 14 threads, repair stage 23:47 to 01:12 with its detailed route of 72 minutes on 14 threads in one session, finish at 01:28), then its views, the clock wire-length reports and the top's ``signoff run`` from 01:47. While that ran, the top's own clock slew check and target checks were also run by hand on its sign-off parasitics (the commands of their make targets, in a folder of their own), the slice's clock slew and target checks likewise, and flat timing by its make target with the variables that ``make signoff`` passes and a folder of its own.
+
+The slice's sign-off verdict line::
+
+    SIGNOFF PASS vmem_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It read setup +0.9 ps at SS and hold +5.1 ps at FF, 33.07 mW at TT and a static drop of 0.86%, the figures of the build of commit 3fba752.
+
+Tool lines of the top's sign-off run, the pending notes left out::
+
+    OPEN  electrical   11 of 13 items passed, 528 s
+            fail slew/func/SS: 31 pins over; worst place40360/A 0.1476 ns (at most 0.12), place40363/A 0.1393 ns (at most 0.12)
+            fail slew/shift/SS: 31 pins over; worst place40360/A 0.1476 ns (at most 0.12), place40363/A 0.1393 ns (at most 0.12)
+    FAIL  slack        42 of 44 items passed, 534 s
+            fail pending/setup/func/SS: nothing fails under the pending row vmem_top:slack:setup/func/SS: remove the row
+            fail pending/hold/*/FF: nothing fails under the pending row vmem_top:slack:hold/*/FF: remove the row
+    PASS  clocks       16 of 16 items passed, 2280 s
+    PASS  drc          3 of 3 items passed, 3644 s
+    SIGNOFF FAIL vmem_top (not signed off): 28 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The slack check fails only on its two pending rows, under which nothing fails any more: setup reads +4.5 ps at SS (``fill_data[822]`` to ``u_fill.pin_data[822]``) and hold +0.2 ps at FF in both modes (``u_request.ctl_write_enable[0]`` to the scan input of ``u_fill.g_entry[1].data[493]``). Those rows are taken out of signoff/pending. ``signoff run signoff/vmem_top.toml --only slack`` with the rows taken out then passed (42 of 42 items). The run read 296.7 mW at TT (each slice counted with 33.07 mW), a static drop of 0.83% (5.8 mV), routing with 0 violations, opens and shorts, DRC with no judged marker on the 211 of 1,054 windows that the deck ran on, gatesim 24 of 24, and 70,387 placed cells.
+
+The top's stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top stage
+     - Figure
+   * - route
+     - global route without overflow (1,214,609 um); detailed route 0 violations after 72 minutes on 14 threads
+   * - repair, on the route's extraction
+     - setup -54.4 ps at SS and hold -10.9 ps at FF before it; 390 swaps on data nets and 11 on clock nets, 9 clock repeaters, 963 buffers and 431 hold buffers; 21,764 nets routed again, resistance-aware; 0 violations at the end of its detailed route (72 minutes)
+   * - repair_fix, the routing ECO
+     - 0 markers to route again
+   * - tune
+     - setup -126.4 ps at SS on the grid stage's extraction; 15 clock net drivers to SLVT, then +4.5 ps after 3,173 swaps in all; hold in func -9.3 ps at FF, -1.3 ps after 122 swaps; shift +5.8 ps
+   * - final
+     - setup +4.4 ps at SS and hold +13.5 ps on the finish stage's extraction
+
+Own checks run by hand on the sign-off runs' parasitics: clock slew in the slice at most 55.1 ps at SS, 45.9 ps at TT and 43.1 ps at FF over 1,806 pins; at the top 12 of 8,053 pins over 60 ps at SS (worst ``u_request.ctl_fill_data[709]$_DFF_P_/CLK`` 63.0 ps, all on ``clknet_leaf_24_u_request.fill_clk``), at most 54.8 ps at TT and 55.0 ps at FF, in both modes (Clock net slew on every clock pin); clock trunk share of the slice 91.0% of 1,414.6 um on M5 and M6, of the top 93.8% of 5,132.2 um on M6 and M7 (both fail their 95% target); SLVT 10.0% of 11,471 slice cells and 5.8% of 70,387 top cells; channels 8.02 um. Flat timing passes: at SS setup +4 ps and hold +13 ps, at FF setup +190 ps and hold +0 ps (``u_fill.g_entry[1].data[493]`` scan input). ``make signoff`` then ran every own check and its bad input (``make -k own-checks own-checks-bad``, from 02:49 to 03:18) with the same figures as those run by hand, and also: scan shift passes at both levels, four-state simulation passes, the top's floorplan check passes, and the slice model gap is at most 2.8 ps (hold at SS, ``u_slice_0/rst_n``), 0 of 4,440 slice inputs over 5 ps; each bad input failed as it should. make ended with an error for the failing own checks (clock slew at the top at SS, and both clock trunk shares).
+
 The build of commit 5f178a3
 ---------------------------
 

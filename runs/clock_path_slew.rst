@@ -40,13 +40,14 @@ The top
 
 - The slices take their clock from a branch of their own: a centre buffer in the band and a buffer for each pair of slices on the band's edges. One net ran from the centre buffer to all four pair buffers, 330 um of wire on M6 and M7, and put 95 ps on the far pair buffers' inputs at TT. The centre buffer now drives a buffer in the band's middle on each side, west and east, and each of those the two pair buffers of its side, which stand above each other. A first form also put a repeater half way to each side buffer; with it, the slices' registers came 111 ps after the top's register mean even from the earliest tap of the tree, and it was taken out before the tree's repair.
 - The clock port buffers of ``clk`` and ``pclk`` are BUFx12, for the reason given for the slice.
-- The repair stage's clock step reads every clock pin, buffer and clock gate inputs and slice clock pins as well as registers, at SS, TT and FF on the route's extraction. The driver of each clock net with a pin over 58 ps (``REPAIR_CLOCK_SLEW``) goes to SLVT first, which keeps every shape. For each net still over, it puts the loads that lie more than 20 um from the driver and within 20 um of their group's centre behind a BUFx12f half way between the driver and that centre.
+- The repair stage's clock step reads every clock pin, buffer and clock gate inputs and slice clock pins as well as registers, at SS, TT and FF on the route's extraction. The driver of each clock net with a pin over 58 ps (``REPAIR_CLOCK_SLEW``) goes to SLVT first, which keeps every shape. For each net still over, it groups the loads that lie more than 20 um from the driver, each group within 20 um of its own centre and started from the farthest load not yet in one, and puts each group, a lone load too, behind a BUFx12f half way between the driver and the group's centre.
+- The tune stage's setup step first swaps to SLVT the driver of each clock net with a pin over 58 ps (``TUNE_CLOCK_SLEW``) at SS on the grid stage's extraction, which keeps every shape; the nets that the repair stage routes again change the coupling of the clock wires beside them, and in the build of commit 5f178a3 three nets that the repair stage had read within 58 ps came out over 60 ps at SS.
 - The repair stage routes the nets that it changes again, resistance-aware as the route stage does. The tree's clock layer range (M6 and M7) holds only the nets above the leaf buffers, and the route stage's resistance-aware layer assignment had taken most leaf nets up to M6 and M7; routed again without it, leaf nets came back on M2 to M4. ``clknet_leaf_24_u_request.fill_clk`` had 44 um on M6 and 23 um on M7 after the route stage and 42 um on M2 and 36 um on M3 in the build of commit e8dc393; its registers read up to 64.6 ps at SS on the route's extraction before the repair stage, and 82.4 ps on sign-off's parasitics after it.
 
 Results
 -------
 
-Own check on sign-off's parasitics of each level; the slice from the build of commit 3fba752, the top from the build of commit 5f178a3 (Sign-off from a clean build, The build of commit 5f178a3), with the build of commit e8dc393 for comparison:
+Own check on sign-off's parasitics of each level; both levels from the clean build of commit 979cebd (Sign-off from a clean build, The clean build of commit 979cebd), whose slice equals that of the build of commit 3fba752, with the builds of commits 5f178a3 and e8dc393 for comparison:
 
 .. list-table::
    :header-rows: 1
@@ -59,7 +60,11 @@ Own check on sign-off's parasitics of each level; the slice from the build of co
      - at most 55.1 ps
      - at most 45.9 ps
      - at most 43.1 ps
-   * - ``vmem_top``, func and shift, 8,045 clock pins, commit 5f178a3
+   * - ``vmem_top``, func and shift, 8,053 clock pins, commit 979cebd
+     - 12 over, worst ``u_request.ctl_fill_data[709]$_DFF_P_/CLK`` 63.0 ps
+     - at most 54.8 ps (``u_fill.u_pin_gate.u_icg/CLK``)
+     - at most 55.0 ps (the same pin)
+   * - ``vmem_top``, 8,045 clock pins, commit 5f178a3
      - 8 over, worst ``clkbuf_leaf_33_u_fill.pin_clk/A`` 71.1 ps
      - 1 over, the same pin at 63.7 ps
      - 1 over, the same pin at 60.5 ps
@@ -68,7 +73,9 @@ Own check on sign-off's parasitics of each level; the slice from the build of co
      - 13 over, worst the same pin at 72.4 ps
      - 10 over, worst the same pin at 69.7 ps
 
-The slice meets the limit everywhere. At the top every register clock pin, the slice branch and the clock ports meet it at every corner, and sign-off's clocks check, which reads register clock pins at TT, finds none over it; it failed only on its pending row for them, under which nothing fails any more. Eight pins of three nets above the leaf buffers stay over it at SS, one of them at TT and FF as well:
+The slice meets the limit everywhere, and the top meets it at TT and FF in both modes on every pin of its clock network. In the build of commit 979cebd the repair stage gave ``clknet_2_0_0_u_fill.pin_clk`` two repeaters, one for the lone leaf buffer 81 um east of the driver and one for the seven west leaf buffers, and ``clkbuf_leaf_33_u_fill.pin_clk/A`` reads within the limit at every corner; the tune stage swapped 15 clock net drivers to SLVT, among them those of ``clknet_1_0_0_clk`` and ``clknet_2_3_0_u_output.rotate_clk``.
+
+At SS, where the specification sets the limit, 12 pins of one leaf net stay over it:
 
 .. list-table::
    :header-rows: 1
@@ -76,16 +83,10 @@ The slice meets the limit everywhere. At the top every register clock pin, the s
    * - Net and driver
      - Pins over 60 ps at SS
      - Cause read
-   * - ``clknet_2_0_0_u_fill.pin_clk``, BUFx12f (SLVT) at (37.9, 156.2) um
-     - ``clkbuf_leaf_33_u_fill.pin_clk/A`` 71.1 ps (63.7 ps at TT, 60.5 ps at FF), ``clkbuf_leaf_35_u_fill.pin_clk/A`` 62.6 ps, ``clkbuf_leaf_0_u_fill.pin_clk/A`` 62.1 ps
-     - the driver's output reads 43.7 ps and the wire does the rest: 113 um on M6 and 31 um on M7 to a leaf buffer 81 um east at (118.8, 146.7) um and to three leaf buffers at the west edge. The repair stage's clock step put four west leaf buffers behind a repeater; its group search, whose first centre the east load had pulled away, had dropped the east load and three other west leaf buffers on the way and left them on the net
-   * - ``clknet_1_0_0_clk``, BUFx12f (LVT) at (136.0, 156.7) um
-     - ``u_fill.u_pin_gate.u_icg/CLK`` 61.3 ps, ``u_fill.g_entry[0].u_gate.u_icg/CLK`` and ``g_entry[1]`` 60.3 ps
-     - 34.5 ps at the driver's output and 60 to 70 um of wire, mostly M6, west to the clock gates; the repair stage read these pins within 58 ps on the route's extraction and did not touch the net
-   * - ``clknet_2_3_0_u_output.rotate_clk``, BUFx12f (LVT)
-     - ``clkbuf_leaf_22_u_output.rotate_clk/A`` 60.9 ps, ``clkbuf_leaf_23_u_output.rotate_clk/A`` 60.4 ps
-     - 49.2 ps at the driver's output into 13 loads and 56 um on M6 and 65 um on M7; read within 58 ps by the repair stage
+   * - ``clknet_leaf_24_u_request.fill_clk``, BUFx8 (SLVT) at (96.4, 135.3) um
+     - 11 ``u_request.ctl_fill_data`` register clock pins from 60.7 to 63.0 ps (``[709]``, ``[261]``, ``[710]``, ``[294]``, ``[714]``, ``[682]``, ``[354]``, ``[680]``, ``[646]``, ``[645]``, ``[681]``) and ``repair_clkbuf50511/A`` at 61.9 ps
+     - the driver's output reads 51.2 ps into 25.8 to 29.6 fF (14.9 fF of wire, 22 registers and the inputs of the repair stage's two repeaters, 2.3 fF each at most); the pins over lie 6 to 18 um west of the driver, within the 20 um ``REPAIR_CLOCK_REACH`` inside which the repair stage leaves loads on the net, and the eight loads beyond it sit behind the two repeaters (six east, two west). A BUFx8 leaf in SLVT has nothing faster to swap to; a stronger leaf driver or a repeater for the west registers needs the repair stage and its route again, and was not tried
 
-Two of the three nets have an LVT driver that an SLVT swap, which keeps every wire, would speed by a few ps; the first needs its far loads behind repeaters of their own. Commit e3f3b6b did both (a repeater for each distant group, a lone load too, and clock driver swaps in the tune stage), with an 8 ps hold margin in the repair stage; its build stopped in the repair stage's detailed route (Top slew repair on the routed database, In the builds of commits e8dc393 and 5f178a3), and the change was taken back. The tree's leaves keep little margin at SS: of the 372 clock nets of the final top, read net by net on the same parasitics, 15 reach 55 to 60 ps at SS, 11 of them BUFx8 leaf nets with 25 or 30 registers, whose driver's output alone reads 49 to 56 ps. A tree with stronger leaf buffers (``-sink_clustering_buffer``) or shorter upper nets would leave the repair stage less to do; it needs the top's flow from the tree on, and was not tried.
+The tree's leaves keep little margin at SS: in the build of commit 5f178a3, of the 372 clock nets of the final top, read net by net on the same parasitics, 15 reached 55 to 60 ps at SS, 11 of them BUFx8 leaf nets with 25 or 30 registers, whose driver's output alone read 49 to 56 ps. A tree with stronger leaf buffers (``-sink_clustering_buffer``) or shorter upper nets would leave the repair stage less to do; it needs the top's flow from the tree on, and was not tried.
 
 The build of commit 5f178a3 also took back most of what the build of commit e8dc393 had lost in timing and data slew. There the repair stage had routed 22,274 nets again without the resistance-aware layer assignment, and the tune stage began at setup -150.0 ps and hold -18.3 ps; sign-off read setup -8.5 ps, hold -10.4 ps at FF on 85 endpoints (``fill_data`` ports captured behind the clock step's repeater ``repair_clkbuf50507``), and data slew over 120 ps at every corner. With the resistance-aware route the tune stage began at -131.7 ps and -14.6 ps, and sign-off read the figures in Sign-off from a clean build, The build of commit 5f178a3.

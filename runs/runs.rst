@@ -468,3 +468,25 @@ One row for each run that decided something. Timing is at SS with the sign-off d
      -
      -
      - top_repair.rst
+   * - 979cebd, empty build folder
+     - vmem_slice
+     - make -j 2 signoff: SIGNOFF PASS, 29 checks
+     - +0.9
+     - 0
+     - +5.1 (FF)
+     - 0
+     - 0
+     - 7,930 die
+     - 11,471 placed
+     - clean_signoff.rst
+   * - 979cebd, empty build folder
+     - vmem_top
+     - make -j 2 signoff: SIGNOFF FAIL, 28 checks pass, electrical open (data slew at SS), slack only on its two pending rows; clock pins within 55.0 ps at TT and FF, up to 63.0 ps at SS (own check)
+     - +4.5
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0 router markers
+     - 100,919 die
+     - 70,387 placed
+     - clean_signoff.rst

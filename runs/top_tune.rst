@@ -13,7 +13,7 @@ The stage makes three passes, each in its own session with one corner loaded:
      - Swap
    * - setup
      - SS, func
-     - every LVT or RVT cell on the worst path to each endpoint under +5 ps goes to SLVT, in passes until none is left; then the driver of each net over the slew limit
+     - first the driver of each clock net with a clock pin over 58 ps (``TUNE_CLOCK_SLEW``), when it is an LVT or RVT buffer (since commit 979cebd); then every LVT or RVT cell on the worst path to each endpoint under +5 ps goes to SLVT, in passes until none is left; then the driver of each net over the slew limit
    * - hold_func
      - FF, func
      - for each endpoint under +3 ps, one cell of its worst path at a time goes one threshold slower, choosing the cell with the most setup slack at SS, until the endpoint meets +3 ps
